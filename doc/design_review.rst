@@ -1,0 +1,201 @@
+.. ===========================================================================
+.. design_review.rst
+.. Design review findings and the runs that cover them
+.. ===========================================================================
+
+==========================
+Hornworm-TFO design review
+==========================
+
+The faults found in the design reviews are listed in the following table, one
+row per finding. Rows DR-1 to DR-10 come from the review of the plan and rows
+R2-1 to R2-6 from the review of the plan as fixed. Each row gives the failing
+case, its severity, the fix and the test or run that covers it. A row stays
+open until its run has landed and passes. Section numbers refer to the
+documents Hornworm-TFO specification and Hornworm-TFO interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - One instance serves four carriers, and the user table swaps at the
+       slot strobe. Each carrier's packet overwrites the one inactive bank,
+       so at the next strobe carriers A to C run on carrier D's users, N_ID,
+       l0, l1 and size. With one carrier, a strobe inside a pass swaps the
+       table under it, and a tim reset across a strobe loses the swap.
+     - high
+     - A packet configures the slot that follows it on the stream. It writes
+       the inactive bank and header set, which swap when its last beat is
+       accepted. Strobes drive only the air-time counters (interface,
+       section 3.4).
+     - Bench run ``carriers``: four carriers interleaved with different
+       users, N_ID, l0, l1 and sizes, strobes at random points and a tim
+       reset during a packet.
+     - open until the run lands
+   * - DR-2
+     - Power-up with ``rst_core_n`` low and no traffic. The partition gate
+       enable (beat in flight or readout) is cleared by the reset, so no
+       partition register sees a clock edge in reset, and ``cor_valid`` and
+       ``out_valid`` are unknown after it. A core reset in mid pass 2 lets
+       stale REs leave the east port later.
+     - high
+     - The gate enable includes the synchronized core reset, which reaches
+       the partitions stretched to at least 16 cycles (specification,
+       section 9.2).
+     - Four-state reset simulation, with no control output unknown after
+       reset. Bench run ``reset_core``: a core reset in a pass-2 gap with
+       the gates closed, then a beat in the first cycle after the reset.
+     - open until the run lands
+   * - DR-3
+     - 26,000 cells at 0.14 µm² fill 54% of the planned logic area at the
+       first placement. Scan (+12%) and the clock tree and repair (+8 to
+       24%) take the routed utilization to 65 to 75%, where routing was seen
+       to fail,
+       with the outline already frozen.
+     - high
+     - The first placement is sized near 42%, so that routing lands at 54%.
+       Partitions are about 136 × 106 µm and the die about 362 × 227 µm. The
+       outline is frozen only after the first full pass (specification,
+       section 11).
+     - Floorplan check of the routed partition, 54% within 3 points, in the
+       first full pass.
+     - open until the run lands
+   * - DR-4
+     - A partition abstract with M6 straps blocks M1 to M6, and M7 runs
+       north-south, so 716 east-west nets (four 128-bit readouts and the NE
+       and SE input buses) must pass a 12 µm channel of about 680 usable
+       tracks.
+     - high
+     - Partitions route and carry supply on M1 to M5 only, with their supply
+       pins on M5, and the top crosses them on M6 and M7. The re_* and acc_*
+       pins are on the west edge, and the readout is 64 bits wide
+       (specification, section 11.4).
+     - Top global route without overflow, and the floorplan check of pin
+       sides and routing layers.
+     - open until the run lands
+   * - DR-5
+     - Synthesis at two lanes comes out above 26,000 cells and the design
+       drops to one lane. The workload then measures 4 REs per cycle against
+       the minimum of 8, a 273-PRB slot takes about 210,600 cycles and an
+       instance serves two carriers.
+     - medium
+     - ``LANES`` stays at 2, and a missed cell estimate is corrected instead
+       (specification, section 2).
+     - Bench run ``workload``, ``FIGURE sustained_re_per_cycle`` against its
+       goal of 8.
+     - open until the run lands
+   * - DR-6
+     - l0 = 2 and l1 = 11, a UE at +1,500 Hz (inter-symbol angle 173°) with
+       15° rms noise. A third of the measurements wrap to near -180°, a
+       filter of the divided step averages to about +480 Hz, and pass 2
+       corrects with about 1 kHz of error.
+     - medium
+     - The innovation is the wrapped difference between the measured
+       inter-symbol angle and D times the filtered step, divided and
+       weighted only after that (specification, section 6.3).
+     - Model check, and bench run ``filter``: a UE swept through the edge of
+       the unambiguous range for D = 1, 5 and 9.
+     - open until the run lands
+   * - DR-7
+     - UE number 17 is given to a new UE, whose first slot is filtered into
+       the old UE's CFO (875 Hz of error for a 1 kHz step at a weight of
+       1/8). A slot in which the UE does not transmit pulls the filter toward
+       a random step.
+     - medium
+     - A restart bit in the user entry forces a load. A measurement below the
+       magnitude floor leaves the history unchanged and is flagged in the
+       report.
+     - Bench run ``filter``: a UE number reused with and without the restart
+       bit, and a zero-signal user.
+     - open until the run lands
+   * - DR-8
+     - A carrier whose grid starts two resource blocks above common resource
+       block 0. The generator starts at c(0), every despread value carries a
+       random QPSK factor, and both angles come out as noise.
+     - medium
+     - N_start in the header, and a jump of 12 × N_start steps at each DMRS
+       symbol (specification, section 5).
+     - Bench run ``carriers``, with N_start of 0 and non-zero, against the
+       model.
+     - open until the run lands
+   * - DR-9
+     - Scaling for a 512-PRB user shifts each product by about 15 bits, so a
+       one-PRB user at amplitude 64 rounds every lag-one product to zero and
+       its TO angle is undefined.
+     - medium
+     - A shift per user from its PRB count, the same in all four partitions
+       (specification, section 4.3).
+     - Bench run ``scale``: a weak one-PRB user beside a strong 40-PRB user,
+       against the model.
+     - open until the run lands
+   * - DR-10
+     - About 1.5 to 2 W/mm² with bumps 50 µm apart and one source point per
+       bump gave 2.7% at the top, over a 2.0% share, while a block's own
+       drop was near 0.2%.
+     - medium
+     - The limit is split as 0.5% in the partition and 2.5% in the top. Each
+       bump pad is fed as several points on the M9 straps under it, and the
+       bump pitch is stated (specification, section 12).
+     - Sign-off IR runs of the partition and the top.
+     - open until the run lands
+   * - R2-1
+     - Shifted products are floored before accumulation. The -0.5 LSB error
+       of each adds up over a wide user, and a weak user with zero TO reads
+       a lag angle of several degrees.
+     - medium
+     - Every product is rounded to nearest before accumulation
+       (specification, section 4.4).
+     - Model check, and bench run ``scale`` with a weak wide user at zero TO.
+     - open until the run lands
+   * - R2-2
+     - A slot that arrives without a packet is despread with the previous
+       slot's sequence (its slot number and DMRS symbols), and its estimates
+       are wrong with no flag.
+     - high
+     - Every slot needs its own header. A reuse flag keeps the user entries
+       and ignores the restart bits, and pass beats without a packet are
+       dropped (interface, section 4).
+     - Bench runs ``reuse`` and ``malformed``.
+     - open until the run lands
+   * - R2-3
+     - A restart is lost, or noise is loaded, when the UE is silent in the
+       slot that carries the restart.
+     - medium
+     - The restart clears ``hist_valid`` first. A silent UE leaves it clear,
+       with a CFO correction of zero, and the next measurement above the
+       floor loads.
+     - Bench run ``filter``, with a restart while silent.
+     - open until the run lands
+   * - R2-4
+     - The top's IR analysis carries no partition load, so its drop leaves
+       out most of the current.
+     - high
+     - The top's IR run applies each partition's workload power at that
+       partition's M5 supply pins and fails without it (specification,
+       section 12). Not built yet.
+     - Top IR run of the first full pass.
+     - open until the run lands
+   * - R2-5
+     - Corrected REs overflow 16 bits. A full-scale RE rotated onto an axis
+       reaches about 46,340 and wraps to a negative value.
+     - high
+     - The rotator saturates to 16 bits after rounding (specification,
+       section 7.2).
+     - Bench run ``saturate``: REs of (30,000, 30,000) at phases near -45°.
+     - open until the run lands
+   * - R2-6
+     - A reset of one domain leaves the air-time stamps wrong, and the
+       reports do not show it.
+     - medium
+     - The header field air_load loads the slot count at the next slot
+       strobe, and ``stamp_valid`` is cleared by either reset until then
+       (interface, section 7).
+     - Bench run ``reset_tim``.
+     - open until the run lands

@@ -72,9 +72,9 @@ module tfo_out_merge #(
   assign occupied_kept = pop ? (occupied >> 1) : occupied;
   assign occupied_next = push ? {occupied_kept[DEPTH-2:0], 1'b1} : occupied_kept;
 
-  // The stages freeze two cycles after the root falls (root and copies), so
-  // the root falls while the entries still hold the beats that can arrive in
-  // the meantime: one already enabled and one more if the root stays high.
+  // The copies follow the root a cycle later. The root stays high only while
+  // the free entries also cover the beat that the copies can still take in the
+  // next cycle, which they do when the root is high now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= '0;
@@ -121,7 +121,10 @@ module tfo_out_merge #(
     end
   end
 
+  // Packet marks are qualified by the valid bit, because the entries carry no reset
   assign out_valid = occupied[0];
-  assign {out_eop, out_sop, out_data} = entry[0];
+  assign out_data  = entry[0][255:0];
+  assign out_sop   = occupied[0] & entry[0][256];
+  assign out_eop   = occupied[0] & entry[0][257];
 
 endmodule

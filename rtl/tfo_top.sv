@@ -498,9 +498,9 @@ module tfo_top #(
     );
   end
 
-  tfo_part #(
-    .LANES (LANES)
-  ) u_part_0 (
+  // The partition is hardened at its own default LANES, which must equal the
+  // top's, so the instances pass no parameter
+  tfo_part u_part_0 (
     .core_clk      (part_clk[0]),
     .rst_n         (part_rst_n[0]),
     .scan_en       (scan_en),
@@ -535,9 +535,7 @@ module tfo_top #(
     .cor_eop       (part_cor_eop[0])
   );
 
-  tfo_part #(
-    .LANES (LANES)
-  ) u_part_1 (
+  tfo_part u_part_1 (
     .core_clk      (part_clk[1]),
     .rst_n         (part_rst_n[1]),
     .scan_en       (scan_en),
@@ -572,9 +570,7 @@ module tfo_top #(
     .cor_eop       (part_cor_eop[1])
   );
 
-  tfo_part #(
-    .LANES (LANES)
-  ) u_part_2 (
+  tfo_part u_part_2 (
     .core_clk      (part_clk[2]),
     .rst_n         (part_rst_n[2]),
     .scan_en       (scan_en),
@@ -609,9 +605,7 @@ module tfo_top #(
     .cor_eop       (part_cor_eop[2])
   );
 
-  tfo_part #(
-    .LANES (LANES)
-  ) u_part_3 (
+  tfo_part u_part_3 (
     .core_clk      (part_clk[3]),
     .rst_n         (part_rst_n[3]),
     .scan_en       (scan_en),

@@ -104,9 +104,10 @@ module tfo_part_corr #(
   logic [3:0][15:0] prb_round_q;
   logic [1:0]       fresh;
 
-  // A set fresh bit makes the next DMRS value of that half load its stream's sum
-  // instead of adding to it. The old sum stays readable until then, because the
-  // inter-symbol products take it one stream per cycle after the PRB ends.
+  // The sums hold S + 8, so rnd(S, 4) is a plain bit-select. A set fresh bit makes
+  // the next DMRS value of that half load 8 + z instead of adding to the sum. The
+  // old sum stays readable until then, because the inter-symbol products take it
+  // one stream per cycle after the PRB ends.
   always_ff @(posedge clk) begin
     if (!rst_n)
       fresh <= 2'b11;
@@ -127,8 +128,8 @@ module tfo_part_corr #(
     logic [19:0] base_q;
 
     assign stream           = {d_half, 1'(lane)};
-    assign base_i           = fresh[d_half] ? 20'd0 : prb_sum_i[stream];
-    assign base_q           = fresh[d_half] ? 20'd0 : prb_sum_q[stream];
+    assign base_i           = fresh[d_half] ? 20'd8 : prb_sum_i[stream];
+    assign base_q           = fresh[d_half] ? 20'd8 : prb_sum_q[stream];
     assign sum_next_i[lane] = base_i + 20'(signed'(z_i[lane]));
     assign sum_next_q[lane] = base_q + 20'(signed'(z_q[lane]));
   end
@@ -144,8 +145,8 @@ module tfo_part_corr #(
 
   // rnd(S, 4) per stream and component
   for (genvar s = 0; s < 4; s++) begin : g_round
-    assign prb_round_i[s] = prb_sum_i[s][19:4] + 16'(prb_sum_i[s][3]);
-    assign prb_round_q[s] = prb_sum_q[s][19:4] + 16'(prb_sum_q[s][3]);
+    assign prb_round_i[s]          = prb_sum_i[s][19:4];
+    assign prb_round_q[s]          = prb_sum_q[s][19:4];
     assign store_wdata[32*s +: 32] = {prb_round_q[s], prb_round_i[s]};
   end
 

@@ -23,7 +23,7 @@ module tfo_part_readout (
   logic         active;
   logic         second;
   logic [8:0]   word;
-  logic [8:0]   last_word;
+  logic [6:0]   last_user;
   logic         landing;
   logic         emit_low;
   logic         emit_high;
@@ -43,7 +43,7 @@ module tfo_part_readout (
       second <= 1'b0;
     end else if (active) begin
       second <= ~second;
-      if (second && word == last_word)
+      if (second && word == {last_user, 2'd3})
         active <= 1'b0;
     end
   end
@@ -51,7 +51,7 @@ module tfo_part_readout (
   always_ff @(posedge clk) begin
     if (start) begin
       word      <= 9'd0;
-      last_word <= {users, 2'b00} - 9'd1;
+      last_user <= users - 7'd1;
     end else if (active && second) begin
       word <= word + 9'd1;
     end

@@ -37,7 +37,7 @@ module tfo_part_rotator #(
   localparam int STAGES = 10;
 
   function automatic logic signed [19:0] turn(input logic signed [19:0] angle, input logic dir, input logic [3:0] i);
-    return dir ? angle - ATAN[i] : angle + ATAN[i];
+    return angle + (dir ? -ATAN[i] : ATAN[i]);
   endfunction
 
   // ----------------------------------------------------------------
@@ -49,16 +49,14 @@ module tfo_part_rotator #(
   logic [STAGES-1:0] load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       valid_pipe <= '0;
-    else if (adv)
+      sop_pipe   <= '0;
+      eop_pipe   <= '0;
+    end else if (adv) begin
       valid_pipe <= {valid_pipe[STAGES-2:0], in_valid};
-  end
-
-  always_ff @(posedge clk) begin
-    if (adv) begin
-      sop_pipe <= {sop_pipe[STAGES-2:0], in_sop};
-      eop_pipe <= {eop_pipe[STAGES-2:0], in_eop};
+      sop_pipe   <= {sop_pipe[STAGES-2:0], in_sop};
+      eop_pipe   <= {eop_pipe[STAGES-2:0], in_eop};
     end
   end
 
@@ -136,8 +134,6 @@ module tfo_part_rotator #(
     logic signed [22:0] y_times5;
     logic signed [23:0] y_times9;
     logic signed [21:0] y_times3;
-    logic signed [19:0] x_16;
-    logic signed [19:0] y_16;
     logic signed [15:0] out_i;
     logic signed [15:0] out_q;
 
@@ -156,32 +152,53 @@ module tfo_part_rotator #(
 
     // micro-rotations 2k+1 and 2k+2
     for (genvar k = 0; k < 7; k++) begin : g_micro
+      logic               sub_a;
+      logic               sub_b;
+      logic               add_a;
+      logic               add_b;
       logic signed [19:0] x_a;
       logic signed [19:0] y_a;
+      logic signed [19:0] x_shift_a;
+      logic signed [19:0] y_shift_a;
+      logic signed [19:0] x_shift_b;
+      logic signed [19:0] y_shift_b;
 
-      assign x_a = dir[k][0] ? x[k] - (y[k] >>> (2*k+1)) : x[k] + (y[k] >>> (2*k+1));
-      assign y_a = dir[k][0] ? y[k] + (x[k] >>> (2*k+1)) : y[k] - (x[k] >>> (2*k+1));
+      // x -/+ (y >>> i) as x + (t ^ d) + d, one adder with the direction as carry
+      assign sub_a     = dir[k][0];
+      assign sub_b     = dir[k][1];
+      assign add_a     = ~dir[k][0];
+      assign add_b     = ~dir[k][1];
+      assign x_shift_a = x[k] >>> (2*k+1);
+      assign y_shift_a = y[k] >>> (2*k+1);
+      assign x_a       = x[k] + (y_shift_a ^ {20{sub_a}}) + 20'(sub_a);
+      assign y_a       = y[k] + (x_shift_a ^ {20{add_a}}) + 20'(add_a);
+      assign x_shift_b = x_a >>> (2*k+2);
+      assign y_shift_b = y_a >>> (2*k+2);
 
       always_ff @(posedge clk) begin
         if (load[k+1]) begin
-          x[k+1] <= dir[k][1] ? x_a - (y_a >>> (2*k+2)) : x_a + (y_a >>> (2*k+2));
-          y[k+1] <= dir[k][1] ? y_a + (x_a >>> (2*k+2)) : y_a - (x_a >>> (2*k+2));
+          x[k+1] <= x_a + (y_shift_b ^ {20{sub_b}}) + 20'(sub_b);
+          y[k+1] <= y_a + (x_shift_b ^ {20{add_b}}) + 20'(add_b);
         end
       end
     end
 
     // micro-rotation 15 and the gain terms: 19898 = 5 * 2^12 - 9 * 2^6 - 3 * 2
-    assign x_16 = dir_15 ? x[7] - (y[7] >>> 15) : x[7] + (y[7] >>> 15);
-    assign y_16 = dir_15 ? y[7] + (x[7] >>> 15) : y[7] - (x[7] >>> 15);
+    // x16 = x + step_x, so k x16 = k x + k step_x as one sum of four terms
+    logic signed [5:0] step_x;
+    logic signed [5:0] step_y;
+
+    assign step_x = dir_15 ? -6'(y[7] >>> 15) : 6'(y[7] >>> 15);
+    assign step_y = dir_15 ? 6'(x[7] >>> 15) : -6'(x[7] >>> 15);
 
     always_ff @(posedge clk) begin
       if (load[8]) begin
-        x_times5 <= 23'(x_16) + (23'(x_16) <<< 2);
-        x_times9 <= 24'(x_16) + (24'(x_16) <<< 3);
-        x_times3 <= 22'(x_16) + (22'(x_16) <<< 1);
-        y_times5 <= 23'(y_16) + (23'(y_16) <<< 2);
-        y_times9 <= 24'(y_16) + (24'(y_16) <<< 3);
-        y_times3 <= 22'(y_16) + (22'(y_16) <<< 1);
+        x_times5 <= 23'(x[7]) + (23'(x[7]) <<< 2) + 23'(step_x) + (23'(step_x) <<< 2);
+        x_times9 <= 24'(x[7]) + (24'(x[7]) <<< 3) + 24'(step_x) + (24'(step_x) <<< 3);
+        x_times3 <= 22'(x[7]) + (22'(x[7]) <<< 1) + 22'(step_x) + (22'(step_x) <<< 1);
+        y_times5 <= 23'(y[7]) + (23'(y[7]) <<< 2) + 23'(step_y) + (23'(step_y) <<< 2);
+        y_times9 <= 24'(y[7]) + (24'(y[7]) <<< 3) + 24'(step_y) + (24'(step_y) <<< 3);
+        y_times3 <= 22'(y[7]) + (22'(y[7]) <<< 1) + 22'(step_y) + (22'(step_y) <<< 1);
       end
     end
 

@@ -11,7 +11,7 @@ module tfo_reset_sync (
 
   logic stage_n;
 
-  // The pin asserts both flops at once, and release walks through them on clk.
+  // The pin clears both flops at once, and the release passes through them on clk.
   always_ff @(posedge clk or negedge rst_raw_n) begin
     if (!rst_raw_n) begin
       stage_n    <= 1'b0;

@@ -126,9 +126,11 @@ module tfo_slot_seq #(
   assign at_pass1_end   = at_symbol_end & (pos_sym == 4'd1);
 
   // --------------------------------------------------------------------------
-  // User walk: the target user is the current or the next one of the symbol,
-  // and the one after it is prefetched from the table
+  // User walk
   // --------------------------------------------------------------------------
+
+  // The target is the user that the beat is in or will reach next, and the
+  // user after it is prefetched, so a 1-PRB user (24 beats) hides the fetch.
 
   logic       tgt_loaded;
   logic       tgt_empty;
@@ -163,7 +165,8 @@ module tfo_slot_seq #(
   logic refetch;
   logic walk_hold;
 
-  assign in_user       = tgt_loaded & !tgt_empty & (tgt_sym == pos_sym) & (pos_prb >= tgt_first) & !past_end;
+  assign in_user       = tgt_loaded & !tgt_empty & (tgt_sym == pos_sym)
+                       & (pos_prb >= tgt_first) & !past_end;
   assign user_first_sc = in_user & (pos_prb == tgt_first) & (pos_sc == 4'd0);
   assign user_last_sc  = in_user & (pos_prb == tgt_last) & at_prb_end;
   assign user_done     = in_user & pos_half & at_prb_end & (pos_prb == tgt_stop);

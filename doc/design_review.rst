@@ -11,8 +11,10 @@ The faults found in the design reviews are listed in the following table, one
 row per finding. Rows DR-1 to DR-10 come from the review of the plan and rows
 R2-1 to R2-6 from the review of the plan as fixed. Each row gives the failing
 case, its severity, the fix and the test or run that covers it. A row stays
-open until its run has landed and passes. Section numbers refer to the
-documents Hornworm-TFO specification and Hornworm-TFO interface.
+open until its run has landed and passes. A row marked as passing on the RTL
+has its bench run passing in simulation of the RTL, and the same runs on the
+netlists are still to come. Section numbers refer to the documents
+Hornworm-TFO specification and Hornworm-TFO interface.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
      - Bench run ``carriers``: four carriers interleaved with different
        users, N_ID, l0, l1 and sizes, strobes at random points and a tim
        reset during a packet.
-     - open until the run lands
+     - bench run passes on the RTL
    * - DR-2
      - Power-up with ``rst_core_n`` low and no traffic. The partition gate
        enable (beat in flight or readout) is cleared by the reset, so no
@@ -52,7 +54,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
      - Four-state reset simulation, with no control output unknown after
        reset. Bench run ``reset_core``: a core reset in a pass-2 gap with
        the gates closed, then a beat in the first cycle after the reset.
-     - open until the run lands
+     - bench run passes on the RTL, four-state simulation open
    * - DR-3
      - 26,000 cells at 0.14 µm² fill 54% of the planned logic area at the
        first placement. Scan (+12%) and the clock tree and repair (+8 to
@@ -63,7 +65,8 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
      - The first placement is sized near 42%, so that routing lands at 54%.
        Partitions are about 136 × 106 µm and the die about 362 × 227 µm. The
        outline is frozen only after the first full pass (specification,
-       section 11).
+       section 11). The first synthesis gives 27,741 cells in 3,302 µm² of
+       standard cells, under the 3,640 µm² assumed.
      - Floorplan check of the routed partition, 54% within 3 points, in the
        first full pass.
      - open until the run lands
@@ -86,11 +89,13 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        the minimum of 8, a 273-PRB slot takes about 210,600 cycles and an
        instance serves two carriers.
      - medium
-     - ``LANES`` stays at 2, and a missed cell estimate is corrected instead
-       (specification, section 2).
+     - ``LANES`` stays at 2, and a missed cell estimate is corrected instead.
+       The first synthesis gave 27,741 cells per partition, and the sizing
+       was corrected (specification, section 2.2). The one-lane fallback is
+       not implemented.
      - Bench run ``workload``, ``FIGURE sustained_re_per_cycle`` against its
        goal of 8.
-     - open until the run lands
+     - bench run passes on the RTL
    * - DR-6
      - l0 = 2 and l1 = 11, a UE at +1,500 Hz (inter-symbol angle 173°) with
        15° rms noise. A third of the measurements wrap to near -180°, a
@@ -102,7 +107,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        weighted only after that (specification, section 6.3).
      - Model check, and bench run ``filter``: a UE swept through the edge of
        the unambiguous range for D = 1, 5 and 9.
-     - open until the run lands
+     - bench run passes on the RTL
    * - DR-7
      - UE number 17 is given to a new UE, whose first slot is filtered into
        the old UE's CFO (875 Hz of error for a 1 kHz step at a weight of
@@ -114,7 +119,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        report.
      - Bench run ``filter``: a UE number reused with and without the restart
        bit, and a zero-signal user.
-     - open until the run lands
+     - bench run passes on the RTL
    * - DR-8
      - A carrier whose grid starts two resource blocks above common resource
        block 0. The generator starts at c(0), every despread value carries a
@@ -124,7 +129,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        symbol (specification, section 5).
      - Bench run ``carriers``, with N_start of 0 and non-zero, against the
        model.
-     - open until the run lands
+     - bench run passes on the RTL
    * - DR-9
      - Scaling for a 512-PRB user shifts each product by about 15 bits, so a
        one-PRB user at amplitude 64 rounds every lag-one product to zero and
@@ -134,7 +139,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        (specification, section 4.3).
      - Bench run ``scale``: a weak one-PRB user beside a strong 40-PRB user,
        against the model.
-     - open until the run lands
+     - bench run passes on the RTL
    * - DR-10
      - About 1.5 to 2 W/mm² with bumps 50 µm apart and one source point per
        bump gave 2.7% at the top, over a 2.0% share, while a block's own
@@ -153,7 +158,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
      - Every product is rounded to nearest before accumulation
        (specification, section 4.4).
      - Model check, and bench run ``scale`` with a weak wide user at zero TO.
-     - open until the run lands
+     - bench run passes on the RTL
    * - R2-2
      - A slot that arrives without a packet is despread with the previous
        slot's sequence (its slot number and DMRS symbols), and its estimates
@@ -163,7 +168,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        and ignores the restart bits, and pass beats without a packet are
        dropped (interface, section 4).
      - Bench runs ``reuse`` and ``malformed``.
-     - open until the run lands
+     - bench run passes on the RTL
    * - R2-3
      - A restart is lost, or noise is loaded, when the UE is silent in the
        slot that carries the restart.
@@ -172,7 +177,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        with a CFO correction of zero, and the next measurement above the
        floor loads.
      - Bench run ``filter``, with a restart while silent.
-     - open until the run lands
+     - bench run passes on the RTL
    * - R2-4
      - The top's IR analysis carries no partition load, so its drop leaves
        out most of the current.
@@ -189,7 +194,7 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
      - The rotator saturates to 16 bits after rounding (specification,
        section 7.2).
      - Bench run ``saturate``: REs of (30,000, 30,000) at phases near -45°.
-     - open until the run lands
+     - bench run passes on the RTL
    * - R2-6
      - A reset of one domain leaves the air-time stamps wrong, and the
        reports do not show it.
@@ -198,4 +203,12 @@ documents Hornworm-TFO specification and Hornworm-TFO interface.
        strobe, and ``stamp_valid`` is cleared by either reset until then
        (interface, section 7).
      - Bench run ``reset_tim``.
-     - open until the run lands
+     - bench run passes on the RTL
+
+The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,
+``reset_tim``, ``backpressure``, ``malformed``, ``one_user``, ``filter``,
+``scale``, ``saturate``, ``reuse`` and ``wide``. The first eleven pass on the
+RTL. The run ``wide`` covers a 512-PRB carrier with users above PRB 256, which
+reach the second PRB store, and UE numbers of 128 and more, with pass 2 cut
+short. It is being added and is not yet counted as passing, so no row relies
+on it.

@@ -11,9 +11,11 @@ Hornworm-TFO interface
 =======
 
 The ports of ``tfo_top`` are listed in the following table. ``tfo_top`` and
-``tfo_part`` take the parameter ``LANES`` (range 1 to 2), and only
-``LANES`` = 2 is built and tested. The pin edges are given in the
-Hornworm-TFO specification (the specification below), section 13, and the
+``tfo_part`` declare the parameter ``LANES`` (range 1 to 2), but only
+``LANES`` = 2 is implemented and tested, and no one-lane variant exists. The
+top instantiates the partitions without a parameter override, so the
+partition's default ``LANES`` must equal the top's. The pin edges are given in
+the Hornworm-TFO specification (the specification below), section 13, and the
 external delays in its section 14.
 
 =============  ====  =====  ========  =================================================================
@@ -198,9 +200,10 @@ returns there after every pass 2.
      - any other
      - dropped, with no output and no report
    * - IN_CFG
-     - kind 0
-     - belongs to the packet. The packet ends at ``in_eop``, then EXPECT_P1
-       if it is valid and EXPECT_CFG if not.
+     - kind 0, with or without ``in_sop``
+     - belongs to the packet as its next beat, and ``in_sop`` is ignored.
+       The packet ends at ``in_eop``, then EXPECT_P1 if it is valid and
+       EXPECT_CFG if not.
    * - IN_CFG
      - kind 1, 2 or 3
      - ends the packet as invalid, and the beat is then dropped in EXPECT_CFG
@@ -209,13 +212,15 @@ returns there after every pass 2.
      - starts pass 1 as its first beat (IN_P1)
    * - EXPECT_P1
      - kind 0 with ``in_sop``
-     - starts a new packet (IN_CFG)
+     - starts a new packet (IN_CFG). If it is invalid, the sequencer returns
+       to EXPECT_CFG.
    * - EXPECT_P1
      - any other
      - dropped
    * - IN_P1
      - kind 1
-     - counted and processed, and the pass ends at ``in_eop`` or at beat 4N
+     - counted and processed, and the pass ends at ``in_eop`` or at beat 4N.
+       ``in_sop`` is ignored.
    * - IN_P1
      - kind 0, 2 or 3
      - dropped, sets the pass error flag
@@ -237,7 +242,8 @@ returns there after every pass 2.
      - dropped
    * - IN_P2
      - kind 2
-     - corrected and output, and the pass ends at ``in_eop``, then EXPECT_CFG
+     - corrected and output, and the pass ends at ``in_eop``, then
+       EXPECT_CFG. ``in_sop`` is ignored but copied to ``out_sop``.
    * - IN_P2
      - kind 0, 1 or 3
      - dropped
@@ -281,6 +287,13 @@ is processed normally.
      - packet invalid
    * - a beat of another kind inside a packet (kind 3 included)
      - packet invalid and ended there, and the beat is dropped
+   * - a kind-0 beat with ``in_sop`` inside a packet
+     - taken as the packet's next beat, so the packet is invalid unless the
+       beat's position, ``in_eop`` and entries are those expected
+   * - an invalid packet after a valid one (in EXPECT_P1)
+     - the sequencer returns to EXPECT_CFG, and the earlier packet's header
+       and table stay active, but the pass that follows is dropped as having
+       no packet
    * - a kind-0 beat without ``in_sop`` outside a packet
      - dropped
    * - pass beats without a packet (EXPECT_CFG)
@@ -373,21 +386,24 @@ is the crossing delay used below.
 The core side keeps a 16-bit slot count, a 4-bit symbol count and
 ``stamp_valid``, which behave as listed in the following table.
 
-========================================  ==================================================================
-Event                                     Effect
-========================================  ==================================================================
-slot strobe, no load armed                symbol count 0, slot count + 1 (mod 2^16)
-slot strobe, load armed                   symbol count 0, slot count = air_slot, stamp_valid = 1, load disarmed
-symbol strobe                             symbol count + 1 (mod 16)
-valid packet with air_load = 1 accepted   arms the load with its air_slot, the latest such packet wins
-core reset                                both counts 0, stamp_valid 0, load disarmed
-tim reset                                 stamp_valid 0, counts and an armed load unchanged
-========================================  ==================================================================
+==============================================  ==================================================================
+Event                                           Effect
+==============================================  ==================================================================
+slot strobe, no load armed                      symbol count 0, slot count + 1 (mod 2^16)
+slot strobe, load armed                         symbol count 0, slot count = air_slot, stamp_valid = 1, load disarmed
+symbol strobe                                   symbol count + 1 (mod 16)
+last beat of a valid packet with air_load = 1   arms the load with its air_slot, the latest such packet wins
+core reset                                      both counts 0, stamp_valid 0, load disarmed
+tim reset                                       stamp_valid 0, counts and an armed load unchanged
+==============================================  ==================================================================
+
+The load is armed when the packet's last beat is accepted, not at its header
+beat, so an invalid packet never arms it.
 
 While ``stamp_valid`` is 0 the slot count carries no meaning, and it is not
 checked. The symbol count always gives the symbol strobes since the last slot
-strobe. A packet accepted within the crossing delay of a slot strobe may be
-taken by that strobe or by the next one.
+strobe. A packet whose last beat is accepted within the crossing delay of a
+slot strobe may be taken by that strobe or by the next one.
 
 A record's stamp (beat 1, bits [52:32]) is taken when the record is formed,
 which is after the end of the slot's pass 1 and no later than the first cycle
@@ -415,10 +431,14 @@ seen at the ports, is listed in the following table.
        so what left the block before the reset is a prefix of what the slot
        would have produced. The tim domain keeps running.
    * - ``rst_core_n`` rises
-     - ``in_ready`` stays 0 for at least three core_clk edges and rises
-       within 24 edges. A beat held on the west port from the first cycle
-       after the rise is taken once, when ``in_ready`` first rises, and is
-       handled in EXPECT_CFG. Nothing leaves on the east or report stream
+     - ``in_ready`` is 0 up to the 20th core_clk edge after the rise and 1
+       at the 21st, because the release passes the two synchronizer
+       flip-flops, the 16-cycle stretch and the registers behind it. A rise
+       close enough to an edge to be missed by the first synchronizer
+       flip-flop adds one edge. A beat held on the west port from the first
+       cycle after the rise is taken once, at the first edge with
+       ``in_ready`` high, and is handled in EXPECT_CFG. The four-state reset
+       simulation takes its first beat at the 21st edge. Nothing leaves on the east or report stream
        until new traffic produces it. The state is as listed in the
        specification, section 9.2.
    * - ``rst_tim_n`` falls
@@ -447,17 +467,26 @@ their order is free, is listed in the following table.
 
    * - Case
      - Outcome
-   * - A user and stream recur in a partition within the accumulator SRAM's
-       read latency (a one-user slot at the l0 to l1 boundary, or two closes
-       of one word in successive cycles)
-     - The read takes the forwarded value. Each field of word (u, s) ends
-       as the two's complement sum, modulo 2^32, of every term of the slot
-       for u and s, so the order of the terms is free and the result is
-       defined.
+   * - A user and stream recur in a partition while the write-back of the
+       previous close is in progress (a one-user slot at the l0 to l1
+       boundary)
+     - The new terms go into the partial sums, which each stream's write
+       clears, and a term in the cycle of the write starts the cleared sum.
+       Closes are at least 24 beats apart and a write-back spans at most
+       eight advancing cycles, so a word is never read while its own write
+       is pending. Each field of word (u, s) ends as the two's complement
+       sum, modulo 2^32, of every term of the slot for u and s, so the
+       order of the terms is free and the result is defined.
+   * - The accumulator write-back and ``re_adv`` = 0
+     - A read of the write-back waits for ``re_adv`` = 1, and its write
+       follows in the next cycle whatever ``re_adv`` is. Nothing in the
+       partition relies on a macro holding its output after that cycle.
    * - PRB store word p, written at l0 and read at l1
-     - The l1 close of PRB p comes at least 24 beats after its l0 close, and
-       the l0 write must be complete by then, so the read returns the word of
-       the current slot.
+     - The write takes place at the l0 closing beat of PRB p and the read
+       at its first DMRS beat of l1, at least one beat later (exactly one in
+       a one-PRB carrier). A single-port write is complete in its cycle, so
+       the read returns the word of the current slot. The read word lands
+       in a register in the next cycle, even when ``re_adv`` is 0.
    * - A packet and the bank swap
      - The swap happens on the last beat of a valid packet, which can only
        be accepted between slots. A slot's passes and estimation use the
@@ -500,8 +529,7 @@ their order is free, is listed in the following table.
      - Records wait, and ESTIMATE keeps ``in_ready`` at 0 until the last
        beat is accepted, so pass 2 waits too.
    * - The readout and the accumulator write-backs
-     - All write-backs are complete 48 cycles after the last pass-1 beat was
-       taken, and ``acc_req`` is issued no earlier.
+     - The readout waits for every write-back, as given in section 10.3.
 
 10 Partition interface
 ======================
@@ -510,9 +538,12 @@ their order is free, is listed in the following table.
 ----------
 
 The ports of ``tfo_part`` are listed in the following table. The top drives
-every input from a register, and the partition takes every input into a
-register on arrival (the partition input register) and drives every output
-from a register.
+every input from a register, and the partition drives every output from a
+register. The partition takes every input but ``re_adv`` and ``rst_n`` into a
+register on arrival (the partition input register). ``re_adv`` and ``rst_n``
+act in the cycle in which they arrive, because the freeze and the reset must
+apply in the cycle in which the top drives them. ``re_adv`` fans out to about
+3,300 register enables inside the partition.
 
 ================  ====  =====  ==================================================================
 Port              Dir   Width  Function
@@ -523,7 +554,7 @@ scan_en           in    1      scan shift enable
 scan_in           in    4      scan chain inputs
 scan_out          out   4      scan chain outputs, tied low in the RTL
 re_valid          in    1      a beat is present on re_* in this cycle
-re_adv            in    1      pipeline advance, 0 freezes every pipeline stage
+re_adv            in    1      pipeline advance, 0 freezes every pipeline stage in this cycle
 re_data           in    64     the partition's slice, lane 0 in [31:0], lane 1 in [63:32]
 re_pass2          in    1      0 pass 1, 1 pass 2
 re_sop            in    1      in_sop of a pass-2 beat, and 1 on the first pass-1 beat
@@ -561,21 +592,27 @@ partition p. While ``rst_n`` is 0, ``cor_valid`` and ``acc_valid`` are 0.
 
 A beat on re_* is taken only in a cycle with ``re_valid`` = 1 and
 ``re_adv`` = 1, and every pipeline register of the partition, pass 1 and
-pass 2 alike, loads only in a cycle with ``re_adv`` = 1. The pass-2 pipeline
-stages are listed in the following table.
+pass 2 alike, loads only in a cycle with ``re_adv`` = 1. The two exceptions
+are the accumulator write that follows a write-back read and the register
+that takes a PRB-store read word. Both act in the cycle after their read
+whatever ``re_adv`` is (section 9). The pass-2 pipeline stages are listed in
+the following table.
 
-===============================================  =======
-Stage                                            Cycles
-===============================================  =======
-partition input register                         1
-quadrant pre-rotation register                   1
-micro-rotation registers, two rotations each     8
-gain, rounding, saturation and output register   1
-total                                            11
-===============================================  =======
+=======================================================  =======
+Stage                                                    Cycles
+=======================================================  =======
+partition input register                                 1
+quadrant pre-rotation and micro-rotation 0               1
+micro-rotations 1 to 14, two per stage                   7
+micro-rotation 15 and the partial gain terms             1
+gain sum, rounding, saturation and output register       1
+total                                                    11
+=======================================================  =======
 
-The cor_* outputs of a beat are driven 11 advancing cycles after the beat is
-presented on re_*, counting only cycles with ``re_adv`` = 1.
+The cor_* outputs of a beat are driven exactly 11 advancing cycles after the
+beat is presented on re_*, counting only cycles with ``re_adv`` = 1. One
+rotator serves both lanes, with one angle chain that computes the rotation
+directions from ``re_phase``.
 
 A user's symbol is closed by the h = 1 beat of its last subcarrier, and
 ``re_user_last`` is 1 on both beats of that subcarrier. A PRB's sums are
@@ -589,8 +626,9 @@ valid bits, so a word not written in the current slot reads as zero.
 10.3 Readout
 ------------
 
-All accumulator write-backs are complete 48 cycles after the last pass-1 beat
-was taken, and the top issues ``acc_req`` no earlier. The readout then runs
+All accumulator write-backs must be complete 48 cycles after the last pass-1
+beat was taken, and the top issues ``acc_req`` no earlier. The last write-back
+of a slot lands at most 14 cycles after that beat. The readout then runs
 independently of ``re_adv`` and without backpressure. For u = 0 to
 ``acc_users``-1 and s = 0 to 3, each partition sends word (u, s) as two beats,
 in the layout of the following table. Gaps between beats are allowed, and the
@@ -622,7 +660,9 @@ scan_en, scan_in, scan_out                   450 ps           3,000 ps
 ===========================================  ===============  ================
 
 The outside share of an input covers the channel repeater's clock to output,
-the route to the pin, the clock skew between the levels and hold repair. The
-outside share of an output covers the route across a neighbouring partition
-on M6, the setup of the top's register, the skew and a reserve for the
-narrowed revision.
+the route to the pin, the clock skew between the levels and hold repair. For
+``re_adv`` and ``rst_n`` the inside share ends at register enables and resets
+rather than at one input register, so it carries the buffer tree to every
+enable (section 10.1). The outside share of an output covers the route across
+a neighbouring partition on M6, the setup of the top's register, the skew and
+a reserve for the narrowed revision.

@@ -49,15 +49,19 @@ Unit                 Function
 ``tfo_slot_seq``     counts symbol, subcarrier, PRB and user, tags each beat
 ``tfo_dmrs_gen``     Gold sequence and QPSK DMRS bits per subcarrier
 ``tfo_fanout``       registered fan-out of slices, tags and phase
+``tfo_estimate``     estimation between the passes, two SRAMs
 ``tfo_combine``      reads the partitions' accumulators, sums 16 streams
 ``tfo_cordic_vec``   vectoring CORDIC for the lag and inter-symbol angles
-``tfo_freq_filter``  CFO filter per UE across slots, 256x64 history SRAM
-``tfo_phase_gen``    per-RE correction phase from TO slope and CFO step
+``tfo_freq_filter``  per-user estimation sequence and CFO filter per UE
 ``tfo_report``       64-bit report stream, one record per user
-``tfo_out_merge``    east collect and skid registers, 256-bit output
 ``tfo_strobe_sync``  strobe capture, handshake and air-time counters
+``tfo_phase_gen``    per-RE correction phase from TO slope and CFO step
+``tfo_out_merge``    east collect and skid registers, 256-bit output
 ``tfo_reset_sync``   reset synchronizer, one per clock domain
 ===================  =========================================================
+
+``tfo_estimate`` (instance ``u_estimate``) contains the five units listed
+below it, the correlation SRAM and the history SRAM.
 
 The partition's units are listed in the following table.
 
@@ -69,7 +73,7 @@ Unit                     Function
 ``tfo_part_prb_store``   two 256x128 SRAMs holding the l0 PRB sums
 ``tfo_part_accum``       per user and stream accumulators, 256x128 SRAM
 ``tfo_part_readout``     streams the accumulators to the top
-``tfo_part_rotator``     CORDIC rotation per lane with gain correction
+``tfo_part_rotator``     CORDIC rotation of both lanes with gain correction
 =======================  ====================================================
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper
@@ -86,29 +90,39 @@ library cell.
 
 Each partition takes one RE per lane per cycle, so the block takes
 4 × ``LANES`` REs per cycle. ``LANES`` = 2 gives 8 REs per cycle, one full
-beat. One lane would halve the rate and serve two carriers per instance, so
-``LANES`` stays at 2 (the parameter's range is 1 to 2, and only 2 is built and
-tested).
+beat. The parameter ``LANES`` is declared on ``tfo_top`` and ``tfo_part``
+with a range of 1 to 2, but only ``LANES`` = 2 is implemented and tested. The
+one-lane fallback, which would halve the rate and serve two carriers per
+instance, is not implemented. The partition is hardened once at its own
+default ``LANES``, and the top instantiates it without a parameter override,
+so the partition's default must equal the top's.
 
 The slot of a 100 MHz carrier at 30 kHz subcarrier spacing is counted in the
-following table. Such a carrier has 273 PRBs, or 3,276 subcarriers, and one
-subcarrier of 16 streams takes two beats.
+following table, for 64 users. Such a carrier has 273 PRBs, or 3,276
+subcarriers, and one subcarrier of 16 streams takes two beats.
 
-========================================  ===============
-Part of the slot                          Cycles
-========================================  ===============
-Pass 1, 2 symbols × 3,276 × 2 beats       13,104
-Drain, readout, estimation and reports    about 900
-Pass 2, 14 symbols × 3,276 × 2 beats      91,728
-Total                                     about 105,700
-========================================  ===============
+==========================================  ===============
+Part of the slot                            Cycles
+==========================================  ===============
+Configuration packet and DMRS seek          at most 217
+Pass 1, 2 symbols × 3,276 × 2 beats         13,104
+Drain, readout, estimation and reports      about 5,200
+Pass 2, 14 symbols × 3,276 × 2 beats        91,728
+Total                                       about 110,000
+==========================================  ===============
 
-Between the passes the partitions drain for 48 cycles and the readout of 64
-users takes 512 cycles (eight 64-bit beats per user). The estimation and the
-report beats of each user follow behind its readout. The configuration packet
-(at most 17 beats) and the DMRS generator's seek add at most 217 cycles more.
-A 30 kHz slot lasts 0.5 ms, or 500,000 cycles, so four such carriers fill
-about 85% of it and one instance serves four carriers.
+Between the passes the top waits 48 cycles for the last accumulator
+write-back. It then reads out every user at eight 64-bit beats per user and
+estimates the users one after another. A user above the magnitude floor takes
+about 73 cycles of estimation, because its entry and history are fetched, the
+two vectorings run at two cycles per micro-rotation and the filter's gain
+multiply takes one bit per cycle. With about 8 cycles of readout per user,
+64 users take about 5,200 cycles. The first estimate of about 900 cycles
+assumed that each user's estimation ran behind its readout.
+
+A 30 kHz slot lasts 0.5 ms, or 500,000 cycles. Four carriers of 273 PRBs and
+64 users take about 440,000 cycles, or 88% of the slot, and one instance
+still serves four carriers.
 
 2.2 Size
 --------
@@ -128,17 +142,30 @@ Beat               8 REs, 256 bits
 Angles             binary angles, a full circle is 2^16, 2^20 or 2^24
 =================  ==========================================================
 
-The cell counts are listed in the following table. The planned counts are
-estimates. The first synthesis at two lanes replaces them with measured
-counts, and the design is neither padded nor cut to match an estimate.
+The cell counts are listed in the following table. The planned counts were
+estimates. The first-synthesis counts come from logic synthesis at a 1,000 ps
+clock in the SS corner, before scan insertion and placement, so they are not
+placed figures. The design is neither padded nor cut to match an estimate.
 
-+-----------+--------------+-------------------+----------+-----------------+
-| Cells     | ``tfo_part`` | ``tfo_top``, own  | Unique   | Placed, block   |
-+===========+==============+===================+==========+=================+
-| Planned   | 26,000       | 16,000            | 42,000   | about 120,000   |
-+-----------+--------------+-------------------+----------+-----------------+
-| Measured  | pending first synthesis                                       |
-+-----------+---------------------------------------------------------------+
++-----------------+--------------+-------------------+---------------+-------------------+
+| Cells           | ``tfo_part`` | ``tfo_top``, own  | Unique        | Block             |
++=================+==============+===================+===============+===================+
+| Planned         | 26,000       | 16,000            | 42,000        | about 120,000     |
++-----------------+--------------+-------------------+---------------+-------------------+
+| First synthesis | 27,741       | about 22,100      | about 49,800  | about 133,000     |
++-----------------+--------------+-------------------+---------------+-------------------+
+
+The partition's 27,741 cells include 3,270 registers. Its synthesized area is
+7,430 µm², of which the three macros take 4,128 µm² and the standard cells
+3,302 µm². The top's own logic is about 12,291 cells of data path and 9,816
+cells of estimation.
+
+The partition comes out within 7% of the plan. The top's own logic is about
+38% above it, mostly in the registers of the estimation block (``hist_valid``
+of 256 bits and the filter and CORDIC pipelines) and in the east skid buffer.
+The block, four partitions and the top's own logic, then holds about
+27,741 × 4 + 22,100 = 133,000 cells before scan and buffering. No placed
+count exists yet.
 
 3 Streams and beats
 ===================
@@ -225,9 +252,9 @@ when 12 × first_prb ≤ k < 12 × (first_prb + prb_count).
     zQ = a × yQ - b × yI
 
 Since a and b are ±1 this takes only additions and subtractions. The result is
-exact. Its components range from -65,536 to 65,536, so they need 18 bits. The
-value 65,536 occurs only for yI = yQ = -32,768 with a = b = -1, and a 17-bit
-field would wrap it.
+exact. Its components range from -65,536 to 65,536 and are held as 18-bit
+signed values. The value 65,536 occurs only for yI = yQ = -32,768 with
+a = b = -1, and a 17-bit field would wrap it.
 
 4.2 Lag-one and inter-symbol terms
 ----------------------------------
@@ -307,19 +334,39 @@ terms a floor would leave lagI near 1,673 and lagQ near -239, a lag angle of
 about -8° where 0 is correct. Rounding leaves a mean error of 2^-(s+1) LSB,
 which is negligible.
 
-4.5 Accumulation and forwarding
+4.5 Accumulation and write-back
 -------------------------------
 
 The open user's four stream partial sums are held in registers from zero.
 When the user closes, at its last subcarrier in a symbol, the partial sums are
-added to the SRAM words by read-modify-write, with one adder in one cycle. The
-accumulator SRAM is single-port with a read latency of one cycle, and the word
-of (u, s) is at address {u[5:0], s[1:0]}. A read of a word whose write-back is
-still in flight, as for a user and stream that recur within the read latency,
-takes the forwarded value, so the sums stay exact. This happens in a one-user
-slot at the l0 to l1 boundary. Per-user valid bits in registers, cleared at
-the first beat of pass 1, make a word that was not written in the current
-slot read as zero.
+added to the SRAM words by read-modify-write. The accumulator SRAM is
+single-port with a read latency of one cycle, and the word of (u, s) is at
+address {u[5:0], s[1:0]}. The write-back takes streams 0 to 3 in order, each
+as a read followed by a write of the old word plus the partial sum, with one
+adder behind the macro. A read waits for a cycle with ``re_adv`` = 1, and its
+write follows in the next cycle even when ``re_adv`` is 0. The word is
+therefore used while the macro still drives it, and nothing relies on the
+macro holding its output.
+
+Each stream's partial sums are cleared by its write. The closing user's last
+term of a stream arrives before that stream's read, and the next user's first
+term no earlier than its write. A term that arrives in the cycle of the write
+starts the cleared sum. A user that recurs right away, as in a one-user slot
+at the l0 to l1 boundary, thus gives exact sums without a forwarding path
+through the SRAM. Closes are at least 24 beats apart, and a write-back spans
+at most eight advancing cycles, so a word is never read while its own write
+is pending. The last write-back of a slot lands well within the 48 cycles
+that the top waits before the readout (interface specification, section
+10.3).
+
+Per-user valid bits in registers, cleared at the first beat of pass 1, make a
+word that was not written in the current slot read as zero. The partial sums
+are cleared at that beat too, so a user whose close never came adds nothing.
+
+The PRB store follows the same rule. The l0 word of PRB p is written at the
+PRB's closing beat and read at its first DMRS beat of l1, which comes at least
+one beat later. The read word is taken into a register in the cycle after the
+read, whether or not ``re_adv`` is 1.
 
 5 DMRS sequence
 ===============
@@ -399,7 +446,8 @@ are as follows.
    covers π - z for z > 0, -π - z for z < 0 and π for z = 0.
 
 The result theta20 is a 20-bit binary angle, and
-``theta16 = ((theta20 + 8) >> 4) mod 2^16``. I = Q = 0 gives 0. After the
+``theta16 = ((theta20 + 8) >> 4) mod 2^16``. I = Q = 0 gives theta20 = 0 by a
+forced case, because the iterations alone would give about 100°. After the
 normalization I' and Q' are below 2^22 in magnitude, so the vector is at most
 √2 × 2^22 long. The iterations lengthen it by the gain of 1.6468, so x and y
 stay below 2.33 × 2^22 < 2^24 and the 26-bit path keeps one spare bit.
@@ -441,7 +489,7 @@ D      M[D]        D      M[D]        D      M[D]
 =====  ==========  =====  ==========  =====  ==========
 
 The rules are applied in the order of the following table. w is the header's
-weight, and the filter gain is 2^-w.
+weight, and the loop gain of the filter is 2^-w.
 
 =====  ====================================  ===================================================================
 Step   Condition                             Action
@@ -450,17 +498,19 @@ Step   Condition                             Action
 2      silent                                history unchanged, loaded = 0
 3      not silent, hist_valid[ue] = 0        F = rnd(thetaX16 × M[D], 16), write F, hist_valid[ue] = 1, loaded = 1
 4      not silent, hist_valid[ue] = 1        e = wrap24(thetaX16 × 256 - D × F),
-                                             F = wrap24(F + rnd(e × M[D], 16 + w)), write F, loaded = 0
+                                             F = wrap24(F + rnd(e × M[D], 24 + w)), write F, loaded = 0
 =====  ====================================  ===================================================================
 
 The innovation e is formed in the inter-symbol angle domain, as the wrapped
 difference between the measured angle and D times the filtered step, and is
-divided by D and weighted only after that. At 30 kHz spacing the inter-symbol
-angle is unambiguous for a CFO of magnitude below 14,000 / D Hz. With l0 = 2
-and l1 = 11 a UE at +1,500 Hz measures about 173°, and noise wraps some
-measurements to near -180°. A filter of the divided step would average them to
-about +480 Hz, while the wrapped innovation keeps the filter near +1,500 Hz. A
-load (step 3) gives F = thetaX16 × 256 / D, which fits 24 bits for every D.
+divided by D and weighted only after that. M[D] carries a scale of 2^24, so
+the rounding shift of 24 + w moves F by 2^-w of e / D. At 30 kHz spacing the
+inter-symbol angle is unambiguous for a CFO of magnitude below 14,000 / D Hz.
+With l0 = 2 and l1 = 11 a UE at +1,500 Hz measures about 173°, and noise wraps
+some measurements to near -180°. A filter of the divided step would average
+them to about +480 Hz, while the wrapped innovation keeps the filter near
++1,500 Hz. A load (step 3) gives F = thetaX16 × 256 / D, which fits 24 bits
+for every D.
 
 A restart clears ``hist_valid`` before the measurement is used. A silent UE
 then leaves it clear, so its CFO correction is zero, and the next measurement
@@ -502,30 +552,50 @@ partitions on ``re_phase`` with the beat.
 7.2 Rotation
 ------------
 
-``tfo_part_rotator`` rotates each lane's RE y = (yI, yQ) by phi16, giving
-about y × exp(j2π × phi16 / 2^16). It uses the rotation mode of GFSK digital
-receiver based on CORDIC, section CORDIC Algorithm Principles, with the
-quadrant pre-rotation of its section Pre-compensation Module, which extends
-the converging range of about ±99.9° to the full circle. The steps are as
-follows.
+``tfo_part_rotator`` rotates the RE y = (yI, yQ) of each lane by phi16, giving
+about y × exp(j2π × phi16 / 2^16). One instance serves both lanes. It uses the
+rotation mode of GFSK digital receiver based on CORDIC, section CORDIC
+Algorithm Principles, with the quadrant pre-rotation of its section
+Pre-compensation Module, which extends the converging range of about ±99.9° to
+the full circle. The steps are as follows.
 
 1. Pre-rotation: if phi16[15] differs from phi16[14] (second and third
    quadrants), x = -yI, y = -yQ and phi = phi16 + 2^15 (mod 2^16), else
    x = yI, y = yQ and phi = phi16. The residual z is phi as a signed 16-bit
    value times 16, a 20-bit binary angle of magnitude at most 2^18.
 2. Guard bits: x and y are multiplied by 4 into a 20-bit signed path.
-3. Micro-rotations i = 0 to 15, two per pipeline stage. If z ≥ 0 then
+3. Micro-rotations i = 0 to 15. If z ≥ 0 then
    x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i], else
    x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i].
 4. Gain and rounding: ``oI = sat16(rnd(x × 19898, 17))`` and
    ``oQ = sat16(rnd(y × 19898, 17))``, where 19898 = round(2^15 / 1.6467602581)
    corrects the gain of 16 iterations and sat16 clamps to [-32,768, 32,767].
 
-The rotation directions depend only on phi, so they are computed ahead of the
-data and the RE path holds only the add and subtract chain. The input is at
-most √2 × 2^17 after step 2 and grows by the gain of 1.6468 to about 305,400,
-below 2^19, so 20 bits suffice. The output RE replaces the input RE in the
-same slot of the beat.
+The rotation directions depend only on phi, so both lanes share one angle
+chain, which computes them from the phase one stage ahead of the data. The RE
+path of each lane holds only the add and subtract chain.
+
+The steps are spread over ten register stages behind the partition input
+register, as listed in the following table.
+
+=====  ====================================================================
+Stage  Work
+=====  ====================================================================
+1      pre-rotation, guard bits and micro-rotation 0
+2-8    micro-rotations 1 to 14, two per stage
+9      micro-rotation 15 and the partial gain terms, 5, 9 and 3 times x and y
+10     sum of the gain terms, rounding, saturation and output register
+=====  ====================================================================
+
+The gain product is split over the last two stages to keep each under one
+cycle, using 19898 = 5 × 2^12 - 9 × 2^6 - 3 × 2. The output stage forms
+5x × 2^12 - 9x × 2^6 - 3x × 2 + 2^16, shifts it by 17 and saturates, which
+is exactly ``sat16(rnd(x × 19898, 17))``. Stage 1 takes micro-rotation 0 to
+free stage 9 for the gain terms.
+
+The input is at most √2 × 2^17 after step 2 and grows by the gain of 1.6468 to
+about 305,400, below 2^19, so 20 bits suffice. The output RE replaces the
+input RE in the same slot of the beat.
 
 The output saturates because a rotated full-scale RE can exceed 16 bits. The
 RE (30,000, 30,000) rotated by -45° becomes (42,426, 0), and oI is clamped to
@@ -538,28 +608,31 @@ A corrected RE must leave the east port at most 18 cycles after it is
 accepted at the west port. The register stages of the pass-2 path are listed
 in the following table.
 
-=====  ===============================================  =========  =======
-Stage  Register                                         Unit       Cycles
-=====  ===============================================  =========  =======
-1      west input register                              top        1
-2      decode and tag                                   top        1
-3      fan-out register                                 top        1
-4      channel repeater register                        top        1
-5      partition input register                         partition  1
-6      quadrant pre-rotation                            partition  1
-7-14   micro-rotations, two per stage                   partition  8
-15     gain, rounding, saturation and output register   partition  1
-16     east collect register                            top        1
-17     east output register                             top        1
-Total  one spare against the limit of 18                           17
-=====  ===============================================  =========  =======
+=====  ======================================================  =========  =======
+Stage  Register                                                Unit       Cycles
+=====  ======================================================  =========  =======
+1      west input register                                     top        1
+2      decode and tag                                          top        1
+3      fan-out register                                        top        1
+4      channel repeater register                               top        1
+5      partition input register                                partition  1
+6      quadrant pre-rotation and micro-rotation 0              partition  1
+7-13   micro-rotations 1 to 14, two per stage                  partition  7
+14     micro-rotation 15 and the partial gain terms            partition  1
+15     gain sum, rounding, saturation and output register      partition  1
+16     east collect register                                   top        1
+17     east output register                                    top        1
+Total  one spare against the limit of 18                                  17
+=====  ======================================================  =========  =======
 
 A beat transferred at the west port on core_clk edge t transfers at the east
 port on edge t + 17 when ``out_ready`` is high. The testbench reports the
-largest such difference as ``FIGURE latency_cycles``. Every partition sees the
-same number of stages, including the two next to the west column. Every
-partition crossing is registered on both sides, and the accumulator update
-with forwarding takes one cycle.
+largest such difference as ``FIGURE latency_cycles``, and the workload run
+measured 17. The partition's part is exactly 11 advancing cycles. Every
+partition sees the same number of stages, including the two next to the west
+column. Every partition crossing is driven from a register in the top, and
+every partition input but ``re_adv`` and ``rst_n`` lands in the partition
+input register (interface specification, section 10.1).
 
 A stall from ``out_ready`` freezes the pass-2 pipeline through a registered
 enable (``re_adv``), and a small east skid buffer holds what was in flight.
@@ -598,7 +671,9 @@ flip-flops have no asynchronous reset. The partitions receive the synchronized
 core reset stretched to at least 16 core_clk cycles on ``rst_n``, and every
 partition clock gate is enabled while it is active. The stretch is longer than
 the register stages between the synchronizer and a partition's registers, so
-every partition register sees the reset with its clock running. SRAM contents
+every partition register sees the reset with its clock running. The partition
+applies ``rst_n`` in the cycle it arrives, without a register on arrival, as
+it does ``re_adv``. SRAM contents
 are not cleared by a reset, and valid bits in registers say which words hold
 data of the current slot or UE.
 
@@ -664,29 +739,32 @@ Chains           Ports                    Clock
 10 Memories
 ===========
 
-The memories are listed in the following table. There are fifteen macros, all
-ASAP7 fakeram views, single-port, with their signal pins on M4 along their
-west edge.
+The memories are listed in the following table, by wrapper instance below
+``tfo_top``. There are fifteen macros, all ASAP7 fakeram views, single-port,
+with their signal pins on M4 along their west edge.
 
-=============================  ===================  =====  ===============  ==============================================
-Instance                       Macro                Count  Size (µm)        Contents
-=============================  ===================  =====  ===============  ==============================================
-u_part_N/u_prb_ram_0, _1       fakeram_256x128      8      16.72 × 84.0     l0 PRB sums S', PRBs 0 to 255, 256 to 511
-u_part_N/u_acc_ram             fakeram_256x128      4      16.72 × 84.0     accumulators, address {user, stream}
-u_user_table                   fakeram7_128x64      1      16.72 × 21.6     two banks of 64 user entries
-u_corr_ram                     fakeram7_64x256      1      33.25 × 46.8     correlations, then phase parameters
-u_history_ram                  fakeram_256x64       1      16.72 × 42.0     filtered CFO step F per UE
-=============================  ===================  =====  ===============  ==============================================
+===================================  ===================  =====  ===============  ==============================================
+Wrapper instance                     Macro                Count  Size (µm)        Contents
+===================================  ===================  =====  ===============  ==============================================
+u_part_N.u_prb_ram_0, u_prb_ram_1    fakeram_256x128      8      16.72 × 84.0     l0 PRB sums S', PRBs 0 to 255, 256 to 511
+u_part_N.u_acc_ram                   fakeram_256x128      4      16.72 × 84.0     accumulators, address {user, stream}
+u_user_table                         fakeram7_128x64      1      16.72 × 21.6     two banks of 64 user entries
+u_estimate.u_corr_ram                fakeram7_64x256      1      33.25 × 46.8     correlations, then phase parameters
+u_estimate.u_history_ram             fakeram_256x64       1      16.72 × 42.0     filtered CFO step F per UE
+===================================  ===================  =====  ===============  ==============================================
 
 Each macro sits inside its wrapper as ``u_macro`` (for example
-``tfo_top.u_user_table.u_macro``). Read data is valid the cycle after the
-access, with a clock-to-output delay of 218 ps. The views are typical-only,
-so every timing figure through a macro is an estimate, and the constraints
-derate the macros by 10% both ways. Every read lands in a register before
-further logic, except at the accumulator's single adder. A write replaces the
-word, as the behavioural models in ``models/`` do. Every macro counts 4 mW in
-the power and IR analyses. Within its level, every macro is placed in
-orientation R0 or MY.
+``tfo_top.u_user_table.u_macro`` and
+``tfo_top.u_estimate.u_corr_ram.u_macro``). Read data is valid the cycle after
+the access, with a clock-to-output delay of 218 ps. The views are
+typical-only, so every timing figure through a macro is an estimate, and the
+constraints derate the macros by 10% both ways. Every read lands in a register
+before further logic, except at the accumulator's single adder. The
+accumulator, the PRB store and the history port take the word in the cycle
+after the read and never rely on the macro holding its output. A write
+replaces the word, as the behavioural models in ``models/`` do. Every macro
+counts 4 mW in the power and IR analyses. Within its level, every macro is
+placed in orientation R0 or MY.
 
 11 Floorplan
 ============
@@ -755,6 +833,11 @@ the channel between the halos (14 × 84 µm) count as free area. The partition's
 height is chosen so that the die comes out 1.6 wide by 1 high. The routed
 utilization must land within 3 points of 54%.
 
+The first synthesis (section 2.2) gives 27,741 cells in 3,302 µm² of standard
+cells, about 0.119 µm² per cell. The count is 7% above the planned one, but
+the area is 9% below the 3,640 µm² used here, so the partition size stands
+until the first full pass measures it.
+
 11.3 Die size
 -------------
 
@@ -782,6 +865,11 @@ or 5,820 µm² at 50%. The three SRAMs with their halos take about 2,870 µm².
 Over the core height of 224 µm this gives a column of about 39 µm, planned as
 40 µm, which also holds the widest SRAM (33.25 µm) with its halo. The
 partition height of 105.5 µm is the 106 µm of section 11.2 before rounding.
+
+The first synthesis puts the top's own logic about 38% above its planned
+count. Part of it lies outside the west column (the east skid and the channel
+repeaters). Whether the column of 40 µm still holds the rest is decided at the
+first full pass.
 
 11.4 Channels and routing layers
 --------------------------------
@@ -906,7 +994,7 @@ Top                                 M1 to M7, channels at most 12 µm, M8 and M9
 Static IR drop                      3% per rail, 0.5% partition and 2.5% top                      sign-off IR at both levels
 Latency                             at most 18 cycles, port to port                               testbench, ``FIGURE latency_cycles``
 Throughput                          at least 8 REs per cycle, sustained                           testbench, ``FIGURE sustained_re_per_cycle``
-Accumulator update                  one cycle, with forwarding                                    testbench runs ``one_user``, ``workload``
+Accumulator update                  one cycle, exact when a user and stream recur                 testbench runs ``one_user``, ``workload``
 Outline                             about 1.6 × 1, fixed at RTL freeze                            project floorplan script
 Macro power                         4 mW per macro in the IR analysis                             sign-off IR
 ==================================  ============================================================  =============================================

@@ -55,7 +55,8 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=wide"
     ]
   },
   "spec": "doc/spec.rst",

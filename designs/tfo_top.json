@@ -25,7 +25,8 @@
       "+test=filter",
       "+test=scale",
       "+test=saturate",
-      "+test=reuse"
+      "+test=reuse",
+      "+test=wide"
     ]
   },
   "spec": "doc/spec.rst",

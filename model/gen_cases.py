@@ -105,11 +105,14 @@ def reset_core():
 
 @case("reset_tim")
 def reset_tim():
+    # Slot 22 loads the slot count right after a tim reset, slot 23 loads it
+    # again at a plain slot strobe, and the tim reset before slot 25 clears it.
     users = [UserSpec(55, 0, 2, to_ns=80, cfo_hz=350), UserSpec(56, 3, 3, to_ns=-60, cfo_hz=-450)]
+    air_slots = {2: 0x1234, 3: 0x5678}
     beats = []
-    for n in range(3):
+    for n in range(6):
         spec = SlotSpec(nprb=6, users=users, slot=20 + n, n_id=9, weight=1, noise=100, seed=320 + n,
-                        air_load=int(n == 2), air_slot=0x1234 if n == 2 else 0)
+                        air_load=int(n in air_slots), air_slot=air_slots.get(n, 0))
         beats += full_slot(spec)
     return beats + [SEGMENT_END]
 
@@ -375,7 +378,52 @@ def saturate():
     corrected[:, :48] = 30000
     extremes = np.array([[-32768, -32768], [32767, -32768], [-32768, 32767], [32767, 32767]], dtype=np.int16)
     corrected[:, 48:] = extremes[np.arange(12 * 16) % 4].reshape(12, 16, 2)[None]
-    return full_slot(spec, grid=grid, pass2_grid=corrected) + [SEGMENT_END]
+    beats = full_slot(spec, grid=grid, pass2_grid=corrected)
+
+    # The same channel for UE 86, with the signs of I and Q varied per
+    # subcarrier, so that both components clamp at each end of the range.
+    spec = replace(spec, users=[replace(users[0], ue=86, restart=1)])
+    signs = np.array([[1, 1], [-1, -1], [1, -1], [-1, 1]], dtype=np.int16)
+    mixed = grid.copy()
+    mixed[:, :48] = 30000 * signs[np.arange(48) % 4][:, None, :]
+    return beats + full_slot(spec, grid=grid, pass2_grid=mixed) + [SEGMENT_END]
+
+
+# =============================================================================
+# Carrier of 512 PRBs
+# =============================================================================
+
+@case("wide")
+def wide():
+    # Users on both PRB stores and across their boundary at PRB 256, with UE
+    # numbers that differ only in bit 7 (5 and 133, 12 and 140). The weak
+    # one-PRB users let the low bits of their stored PRB sums reach thetaX.
+    # Pass 2 ends after 300 beats, and the second slot, on a small carrier,
+    # reads back the history of those UEs.
+    users = [UserSpec(5, 0, 8, amplitude=4000, to_ns=150, cfo_hz=400),
+             UserSpec(140, 8, 4, amplitude=2500, to_ns=-250, cfo_hz=-800),
+             UserSpec(12, 40, 100, amplitude=3000, to_ns=60, cfo_hz=250),
+             UserSpec(200, 250, 12, amplitude=3500, to_ns=-120, cfo_hz=700),
+             UserSpec(133, 300, 2, amplitude=300, to_ns=200, cfo_hz=-900),
+             UserSpec(255, 340, 1, amplitude=200, to_ns=0, cfo_hz=1100),
+             UserSpec(129, 350, 1, amplitude=300, to_ns=-80, cfo_hz=600),
+             UserSpec(180, 360, 1, amplitude=250, to_ns=90, cfo_hz=-300),
+             UserSpec(230, 370, 1, amplitude=350, to_ns=-40, cfo_hz=150),
+             UserSpec(250, 380, 1, amplitude=300, to_ns=30, cfo_hz=-650),
+             UserSpec(128, 400, 112, amplitude=3000, to_ns=-300, cfo_hz=-500)]
+    spec = SlotSpec(nprb=512, users=users, slot=50, n_id=2047, n_start=17, weight=1, noise=60,
+                    seed=1100)
+    packet, pass1, pass2 = slot_beats(spec)
+    cut = 300
+    beats = packet + pass1 + pass2[:cut - 1] + [pass2[cut - 1]._replace(eop=1)]
+
+    users = [UserSpec(5, 0, 2, amplitude=4000, to_ns=150, cfo_hz=400),
+             UserSpec(12, 2, 1, amplitude=3000, to_ns=60, cfo_hz=250),
+             UserSpec(133, 3, 2, amplitude=3000, to_ns=200, cfo_hz=-900),
+             UserSpec(140, 5, 3, amplitude=2500, to_ns=-250, cfo_hz=-800)]
+    spec = SlotSpec(nprb=8, users=users, slot=51, n_id=2047, n_start=17, weight=1, noise=60,
+                    seed=1101)
+    return beats + full_slot(spec) + [SEGMENT_END]
 
 
 # =============================================================================

@@ -140,6 +140,10 @@ def test_saturation():
         assert o_i == 32767, (phi16, o_i)
         ideal = complex(30000, 30000) * np.exp(2j * np.pi * phi16 / (1 << 16))
         assert abs(o_q - ideal.imag) <= 3, (phi16, o_q)
+    # (-30000, -30000) and (30000, -30000) turned by -45 degrees clamp at the bottom
+    for phi16 in range(0xE000 - 512, 0xE000 + 513, 64):
+        assert model.rotate(-30000, -30000, phi16)[0] == -32768, phi16
+        assert model.rotate(30000, -30000, phi16)[1] == -32768, phi16
     assert model.rotate(-32768, -32768, 0) == (-32768, -32766)
     assert model.rotate(-32768, -32768, 0x8000) == (32767, 32767)
 
@@ -356,7 +360,7 @@ def test_sequencer():
 
 def test_vector_files():
     names = sorted(path.name for path in CASES_DIR.iterdir() if path.is_dir())
-    assert len(names) == 11, names
+    assert len(names) == 12, names
     for name in names:
         folder = CASES_DIR / name
         for file_name in ("stim.hex", "out.hex", "rpt.hex"):

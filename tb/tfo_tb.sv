@@ -37,6 +37,7 @@ module tfo_tb;
   bit is_reset_core   = 1'b0;
   bit is_reset_tim    = 1'b0;
   bit is_backpressure = 1'b0;
+  bit is_wide         = 1'b0;
 
   // ===========================================================================
   // Ports and design
@@ -309,8 +310,9 @@ module tfo_tb;
     is_reset_core   = test_name == "reset_core";
     is_reset_tim    = test_name == "reset_tim";
     is_backpressure = test_name == "backpressure";
+    is_wide         = test_name == "wide";
     if (!(test_name inside {"workload", "carriers", "reset_core", "reset_tim", "backpressure", "malformed",
-                            "one_user", "filter", "scale", "saturate", "reuse"}))
+                            "one_user", "filter", "scale", "saturate", "reuse", "wide"}))
       stop_failed($sformatf("unknown test '%s' (+test=NAME)", test_name));
     else if (!load_vectors())
       stop_failed("the vector files of this test are missing or unreadable");
@@ -357,6 +359,9 @@ module tfo_tb;
   real         last_symbol_ns    = -1.0e9;
   real         core_release_ns   = 0.0;
   int          air_loads         = 0;
+  real         stamp_fall_ns     = -1.0;
+  int          stamp_set_checks  = 0;
+  int          stamp_fall_checks = 0;
 
   function automatic void air_commit();
     air_history[air_history_count % HISTORY]    = air;
@@ -424,6 +429,8 @@ module tfo_tb;
   endfunction
 
   function automatic void air_tim_reset();
+    if (air.stamp_known && air.stamp)
+      stamp_fall_ns = $realtime;
     air.stamp       = 1'b0;
     air.stamp_known = 1'b1;
     if ($realtime - last_slot_ns < CROSSING_NS) begin
@@ -462,13 +469,19 @@ module tfo_tb;
 
   // Second report beat: the record was formed between the end of pass 1 and now.
   function automatic void air_check(input logic [63:0] data, input real formed_after_ns, input int beat);
-    real start_ns = formed_after_ns - CROSSING_NS;
-    bit  matched  = 1'b0;
-    int  oldest   = air_history_count - HISTORY;
+    real start_ns     = formed_after_ns - CROSSING_NS;
+    bit  matched      = 1'b0;
+    bit  stamp_set    = 1'b1;
+    bit  stamp_clear  = 1'b1;
+    int  oldest       = air_history_count - HISTORY;
     int  k;
     for (k = air_history_count - 1; k >= 0 && k >= oldest; k--) begin
       if (air_match(air_history[k % HISTORY], data))
         matched = 1'b1;
+      if (!air_history[k % HISTORY].stamp_known || !air_history[k % HISTORY].stamp)
+        stamp_set = 1'b0;
+      if (!air_history[k % HISTORY].stamp_known || air_history[k % HISTORY].stamp)
+        stamp_clear = 1'b0;
       if (air_history_ns[k % HISTORY] <= start_ns)
         break;
     end
@@ -477,6 +490,13 @@ module tfo_tb;
     else if (!matched)
       error($sformatf("report beat %0d air-time mismatch: got stamp_valid=%0d slot=%0d symbol=%0d; bench model now %s (window from %0.1f ns)",
                       beat, data[52], data[47:32], data[51:48], air_text(air), start_ns));
+    else begin
+      // Records whose whole window fixes stamp_valid
+      if (stamp_set)
+        stamp_set_checks++;
+      if (stamp_clear && stamp_fall_ns >= 0.0 && start_ns > stamp_fall_ns)
+        stamp_fall_checks++;
+    end
   endfunction
 
   // ===========================================================================
@@ -612,6 +632,7 @@ module tfo_tb;
   int line            = 0;
   int segment         = 0;
   int headers_sent    = 0;
+  int load_headers    = 0;
   int pass2_sent      = 0;
   int progress_cycle  = 0;
 
@@ -712,8 +733,12 @@ module tfo_tb;
       if (entry[257:256] == 2'd2)
         pass2_sent++;
 
-      // Bench actions
-      if (is_reset_tim && header && entry[3]) begin
+      // Bench actions. The first air_load packet is sent around a tim reset,
+      // the second one is taken by a plain slot strobe, and the tim reset at
+      // the sixth header clears the stamp that it set.
+      if (header && entry[3])
+        load_headers++;
+      if (is_reset_tim && header && entry[3] && load_headers == 1) begin
         send_load_packet();
         immediate = 1'b0;
         continue;
@@ -721,6 +746,8 @@ module tfo_tb;
       if (is_reset_tim && header && headers_sent == 2)
         across_request = 1'b1;
       if (is_reset_tim && entry[257:256] == 2'd2 && pass2_sent == 150)
+        tim_pulse_request = 1'b1;
+      if (is_reset_tim && header && headers_sent == 6)
         tim_pulse_request = 1'b1;
       if (is_carriers && header && headers_sent == 5)
         tim_pulse_request = 1'b1;
@@ -737,10 +764,24 @@ module tfo_tb;
   // Sink readiness
   // ===========================================================================
 
+  // In wide, the east stalls from the end of the first pass 2: first for a
+  // while, so that the next pass 1 queues behind the pass-2 beats still in
+  // the partitions, then for two cycles in three, so that the partitions
+  // freeze with pass-1 beats inside.
+  localparam int EAST_HOLD   = 150;
+  localparam int EAST_PULSED = 400;
+
+  int east_stall_start = -1;
+
   initial begin
     forever begin
       core_step();
-      out_ready = is_backpressure ? $urandom_range(99) >= 30 : 1'b1;
+      if (is_wide && east_stall_start >= 0 && cycle - east_stall_start < EAST_HOLD)
+        out_ready = 1'b0;
+      else if (is_wide && east_stall_start >= 0 && cycle - east_stall_start < EAST_HOLD + EAST_PULSED)
+        out_ready = cycle % 3 == 0;
+      else
+        out_ready = is_backpressure ? $urandom_range(99) >= 30 : 1'b1;
       rpt_ready = is_backpressure ? $urandom_range(99) >= 50 : 1'b1;
     end
   end
@@ -777,6 +818,8 @@ module tfo_tb;
   int             accept_cycle [OUT_DEPTH];
   int             accepted_pass2  = 0;
   int             latency_max     = 0;
+  int             pass1_cycle     = -1000;
+  int             pass1_stalls    = 0;
 
   function automatic void skip_out_markers();
     while (out_ptr < out_count && out_mem[out_ptr][259:258] == 2'd3)
@@ -906,8 +949,12 @@ module tfo_tb;
       // West port
       if (in_fire) begin
         progress_cycle = cycle;
-        if (in_kind == 2'd1)
+        if (in_kind == 2'd1) begin
           last_pass1_ns = $realtime;
+          pass1_cycle   = cycle;
+        end
+        if (is_wide && in_kind == 2'd2 && in_eop && east_stall_start < 0)
+          east_stall_start = cycle;
         if (in_kind == 2'd0 && in_sop) begin
           packet_air_load  = in_data[3];
           packet_air_slot  = in_data[143:128];
@@ -939,6 +986,10 @@ module tfo_tb;
             in_pass2 = 1'b0;
         end
       end
+
+      // East stalls while a pass-1 beat is still in the partitions
+      if (out_valid === 1'b1 && out_ready !== 1'b1 && cycle - pass1_cycle <= 8)
+        pass1_stalls++;
 
       // East port
       if (out_fire) begin
@@ -1014,6 +1065,17 @@ module tfo_tb;
 
     if (!all_arrived())
       error($sformatf("missing beats: out %0d of %0d, report %0d of %0d", out_ptr, out_count, rpt_ptr, rpt_count));
+    if (is_reset_tim) begin
+      $display("reset_tim: %0d records with stamp_valid fixed at 1, %0d with it fixed at 0 after a tim reset cleared it",
+               stamp_set_checks, stamp_fall_checks);
+      if (stamp_set_checks == 0 || stamp_fall_checks == 0)
+        error("reset_tim checked no record on one side of stamp_valid falling at a tim reset");
+    end
+    if (is_wide) begin
+      $display("wide: %0d east stall cycles within 8 cycles of a pass-1 beat", pass1_stalls);
+      if (pass1_stalls == 0)
+        error("wide never stalled the east while a pass-1 beat was in the partitions");
+    end
     if (is_workload) begin
       if (pass2_index < 2 || load_last <= load_first)
         error("the workload has no complete second pass 2");

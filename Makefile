@@ -1,0 +1,238 @@
+#------------------------------------------------------------------------------
+# Makefile
+# Build, check and sign-off targets of Hornworm-TFO
+#------------------------------------------------------------------------------
+
+BUILD     ?= build
+THREADS   ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+EQ_WALL_S ?= 1800
+
+PLATFORM   = $(FLOW_HOME)/platforms/asap7
+STAMPS     = $(BUILD)/stamps
+LIB_DIR    = $(BUILD)/lib
+LIB_DONE   = $(LIB_DIR)/done
+
+SHELL := /bin/bash
+
+.PHONY: all help libs synth-part synth-top floorplan-part floorplan-top place-part place-top \
+        check-part check-placed-part check-logs-part check-floorplan-part check-vt-part check-vt-top \
+        eq-part eq-top early-part early-top bench-part bench-top signoff-part signoff-top \
+        signoff ci layout-include tools-present clean FORCE
+
+all: synth-part synth-top
+
+help:
+	@echo "Stages:    libs synth-part synth-top floorplan-part floorplan-top place-part place-top"
+	@echo "Checks:    eq-part eq-top check-part early-part early-top check-vt-part check-vt-top"
+	@echo "Sign-off:  bench-part bench-top signoff-part signoff-top signoff"
+	@echo "CI:        ci"
+	@echo "Options:   BUILD=$(BUILD) THREADS=$(THREADS)"
+
+#==============================================================================
+# Sources
+#==============================================================================
+
+# Each level's RTL is the file list of its design description.
+design_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
+
+PART_RTL := $(call design_files,designs/tfo_part.json)
+TOP_RTL  := $(call design_files,designs/tfo_top.json)
+ifeq ($(strip $(PART_RTL)),)
+PART_RTL := $(sort $(wildcard rtl/*.sv))
+endif
+ifeq ($(strip $(TOP_RTL)),)
+TOP_RTL  := $(sort $(wildcard rtl/*.sv))
+endif
+
+PART_FUNC_SDC = flow/constraints/tfo_part_func.sdc
+TOP_FUNC_SDC  = flow/constraints/tfo_top_func.sdc
+PART_SDCS     = $(wildcard flow/constraints/tfo_part_*.sdc)
+TOP_SDCS      = $(wildcard flow/constraints/tfo_top_*.sdc)
+SIGNOFF_SDC   = /opt/signoff/sdc.tcl
+
+#==============================================================================
+# Libraries
+#==============================================================================
+
+# The kit's Liberty files are unpacked into the build folder at run time.
+# Synthesis and the checks take the slow corner, and layout also reads the
+# typical and fast ones.
+FLAVOURS    = LVT RVT SLVT
+CORNERS     = SS TT FF
+CELL_GROUPS = AO_%_nldm_211120 OA_%_nldm_211120 SIMPLE_%_nldm_211120 INVBUF_%_nldm_220122 SEQ_%_nldm_220123
+cell_libs   = $(foreach flavour,$(FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+                $(LIB_DIR)/asap7sc7p5t_$(subst %,$(flavour)_$(1),$(group)).lib))
+
+SLOW_LIBS    = $(call cell_libs,SS)
+TYPICAL_LIBS = $(call cell_libs,TT)
+FAST_LIBS    = $(call cell_libs,FF)
+PART_MACROS  = fakeram_256x128
+TOP_MACROS   = fakeram7_128x64 fakeram7_64x256 fakeram_256x64
+TOP_MACRO_LIBS = $(TOP_MACROS:%=$(LIB_DIR)/%.lib)
+CELL_LEFS    = $(LIB_DIR)/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(LIB_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+PART_LEFS    = $(CELL_LEFS) $(PART_MACROS:%=$(LIB_DIR)/%.lef)
+TOP_LEFS     = $(CELL_LEFS) $(TOP_MACROS:%=$(LIB_DIR)/%.lef)
+
+libs: $(LIB_DONE)
+
+$(LIB_DONE): $(STAMPS)/libs
+	@mkdir -p $(LIB_DIR)
+	@echo "libraries: unpacking the slow, typical and fast views into $(LIB_DIR)"
+	@for lib in $(notdir $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)); do \
+	    source=$(PLATFORM)/lib/NLDM/$$lib; \
+	    if [ -f $$source.gz ]; then gunzip -c $$source.gz > $(LIB_DIR)/$$lib; \
+	    else cp $$source $(LIB_DIR)/$$lib; fi || exit 1; \
+	done
+	@for macro in $(PART_MACROS) $(TOP_MACROS); do \
+	    cp $(PLATFORM)/lib/NLDM/$$macro.lib $(PLATFORM)/lef/$$macro.lef $(LIB_DIR)/ || exit 1; \
+	done
+	@cp $(addprefix $(PLATFORM)/lef/,$(notdir $(CELL_LEFS))) $(LIB_DIR)/
+	@touch $@
+
+#==============================================================================
+# Content stamps
+#==============================================================================
+
+# A stamp holds the sum of its inputs' contents and settings, and is rewritten
+# only when that sum changes. Stages depend on stamps, never on file dates, so
+# a touched file or a fresh checkout rebuilds nothing that is unchanged.
+# $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@sum=$$( { sha256sum /dev/null $(1) || echo missing; printf '%s\n' '$(2)'; } | sha256sum | cut -c1-64 ); \
+	    if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; fi
+endef
+
+$(STAMPS)/libs: FORCE
+	$(call stamp,,$(PLATFORM) $(notdir $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)) $(PART_MACROS) $(TOP_MACROS))
+
+$(STAMPS)/synth-part: FORCE
+	$(call stamp,tools/synth.tcl $(PART_FUNC_SDC) $(SIGNOFF_SDC) $(PART_RTL),$(SYNTH_TOOL_VERSION))
+
+$(STAMPS)/synth-top: FORCE
+	$(call stamp,tools/synth.tcl $(TOP_FUNC_SDC) $(SIGNOFF_SDC) $(TOP_RTL),$(SYNTH_TOOL_VERSION))
+
+# The placed DEF is made first, but its date plays no part.
+$(STAMPS)/check-part: FORCE | $(PART_PLACED_DEF)
+	$(call stamp,scripts/check_placed.tcl $(PART_SDCS) $(SIGNOFF_SDC) $(PART_PLACED_DEF),$(PNR_TOOL_VERSION))
+
+FORCE:
+
+#==============================================================================
+# Synthesis, layout and equivalence
+#==============================================================================
+
+PART_SYNTH_DIR = $(BUILD)/tfo_part/synth
+TOP_SYNTH_DIR  = $(BUILD)/tfo_top/synth
+PART_NETLIST   = $(PART_SYNTH_DIR)/tfo_part.v
+TOP_NETLIST    = $(TOP_SYNTH_DIR)/tfo_top.v
+PART_SYNTH_DONE = $(PART_SYNTH_DIR)/run/done
+TOP_SYNTH_DONE  = $(TOP_SYNTH_DIR)/run/done
+
+include tools/tools.mk
+-include flow/layout.mk
+
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# The layout include gives each level's floorplan and placed DEF, the logs of
+# the partition's layout and the arguments of its floorplan check. Placement
+# runs to detailed placement, with the scan chains stitched after global
+# placement.
+layout-include:
+	@test -f flow/layout.mk || { echo "layout: flow/layout.mk is missing"; exit 1; }
+	@for name in PART_FLOORPLAN_DEF=$(PART_FLOORPLAN_DEF) PART_PLACED_DEF=$(PART_PLACED_DEF) \
+	             TOP_FLOORPLAN_DEF=$(TOP_FLOORPLAN_DEF) TOP_PLACED_DEF=$(TOP_PLACED_DEF) \
+	             PART_LAYOUT_LOGS="$(PART_LAYOUT_LOGS)" CHECK_FLOORPLAN_PART_ARGS="$(CHECK_FLOORPLAN_PART_ARGS)"; do \
+	    [ -n "$${name#*=}" ] || { echo "layout: flow/layout.mk sets no $${name%%=*}"; exit 1; }; \
+	done
+
+floorplan-part: layout-include $(PART_FLOORPLAN_DEF)
+place-part: layout-include $(PART_PLACED_DEF)
+floorplan-top: layout-include $(TOP_FLOORPLAN_DEF)
+place-top: layout-include $(TOP_PLACED_DEF)
+
+eq-part: place-part $(EQ_PART_DIR)/passed
+eq-top: $(EQ_TOP_DIR)/passed
+
+#==============================================================================
+# Checks
+#==============================================================================
+
+check-part: check-placed-part check-logs-part check-floorplan-part check-vt-part
+
+check-placed-part: place-part $(PART_CHECK_DIR)/func.log $(PART_CHECK_DIR)/shift.log
+
+check-logs-part: check-placed-part
+	@python3 tools/check_logs.py $(PART_SYNTH_DIR)/run/synth.log $(PART_LAYOUT_LOGS) \
+	    $(PART_CHECK_DIR)/func.log $(PART_CHECK_DIR)/shift.log
+
+check-floorplan-part: place-part
+	@test -f scripts/check_floorplan.py || { echo "check_floorplan: scripts/check_floorplan.py is missing"; exit 1; }
+	@python3 scripts/check_floorplan.py $(CHECK_FLOORPLAN_PART_ARGS)
+
+check-vt-part: synth-part
+	@python3 scripts/vt_share.py $(PART_NETLIST) --level tfo_part
+
+check-vt-top: synth-top
+	@python3 scripts/vt_share.py $(TOP_NETLIST) --level tfo_top
+
+#==============================================================================
+# Sign-off
+#==============================================================================
+
+# Every run gets its own folder. The configurations find the build folder
+# through their variable 'build'.
+SIGNOFF = signoff run -D build=$(BUILD) -j $(THREADS)
+
+# The bench passes, so its mutants run with it. Coverage joins at RTL freeze.
+BENCH_CHECKS = lock,design,bench,mutants
+
+bench-part:
+	$(SIGNOFF) signoff/tfo_part.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tfo_part.bench
+
+bench-top:
+	$(SIGNOFF) signoff/tfo_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tfo_top.bench
+
+early-part: place-part
+	$(SIGNOFF) signoff/tfo_part.toml --early $(PART_PLACED_DEF) --out $(BUILD)/signoff/tfo_part.early
+
+early-top: synth-top
+	$(SIGNOFF) signoff/tfo_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/tfo_top.early
+
+signoff-part:
+	$(SIGNOFF) signoff/tfo_part.toml --out $(BUILD)/signoff/tfo_part
+
+signoff-top: signoff-part
+	$(SIGNOFF) signoff/tfo_top.toml --out $(BUILD)/signoff/tfo_top
+
+signoff: signoff-top
+
+#==============================================================================
+# Continuous integration
+#==============================================================================
+
+# Each step runs even when an earlier one failed, so one run lists every
+# failure. A step whose input failed fails too.
+CI_STEPS = tools-present bench-part bench-top synth-part synth-top check-vt-part check-vt-top \
+           place-part check-placed-part check-logs-part check-floorplan-part \
+           eq-part eq-top early-part early-top
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "==== $$step passed ($$((SECONDS - start)) s)"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "==== $$step FAILED ($$((SECONDS - start)) s)"; \
+	    fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/tfo_part $(BUILD)/tfo_top $(BUILD)/signoff $(STAMPS)

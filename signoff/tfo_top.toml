@@ -1,0 +1,108 @@
+# =============================================================================
+# tfo_top.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = ["signoff/tfo_top.limits.toml", "signoff/tfo_top.bumps.toml"]
+design  = "designs/tfo_top.json"
+
+# The top with four partitions runs past the default time-outs.
+patience = 2
+
+# The build folder, which make passes as -D build=..., and the routed
+# partition's views and GDS, which -D part=... can point elsewhere.
+[vars]
+build = "build"
+part  = "build/part_full"
+
+[files]
+synth = "$build/tfo_top/synth/tfo_top.v"
+def   = "$build/flow_layout/tfo_top/tfo_top_final.def"
+gds   = "$build/flow_layout/tfo_top/results/asap7/tfo_top/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Memories and the partition
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = "models/fakeram_256x128.v"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = "models/fakeram7_128x64.v"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = "models/fakeram7_64x256.v"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = "models/fakeram_256x64.v"
+
+# Each copy counts with the power of the partition's own run, which the IR
+# analysis draws at its M5 supply pins.
+[[macro]]
+name = "tfo_part"
+lef  = "$part/views/tfo_part.lef"
+gds  = "$part/tfo_part.gds"
+lib  = { slow = "$part/views/tfo_part_slow.lib", typical = "$part/views/tfo_part_typical.lib", fast = "$part/views/tfo_part_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/tfo_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/tfo_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# The scan ports are still in the functional mode, where the constraints give
+# them a quarter of their clock's period.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_tim_n"]
+modes  = ["func"]
+reason = "each reset pin asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_estimate.u_strobe.tim_request", "u_estimate.u_strobe.tim_running", "u_estimate.u_strobe.core_ack"]
+reason = "strobe request and acknowledge handshake and the tim reset state, one two-flop synchronizer per bit"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flops and stitched after the floorplan"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Full load is the workload's sustained stretch, between the bench's
+# load_start_ns and load_end_ns. The bump pads are in tfo_top.bumps.toml.
+[power]
+from_ns = "load_start_ns"
+to_ns   = "load_end_ns"

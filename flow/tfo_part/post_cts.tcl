@@ -1,0 +1,77 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl: partition hook after the clock tree
+# -----------------------------------------------------------------------------
+
+# ---- constraints behind the tree ----
+# Port budgets refer to the registers' mean clock arrival, which exists only
+# now. The constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# ---- scan outputs ----
+# Each chain ends on a flip-flop up to 170 um from its scan_out pin, and the
+# repairs buffer that wire through inverters that the flop's logic shares,
+# which left the functional-mode path to the pin 42 ps short at global
+# routing. Each pin gets a buffer of its own beside the last flop instead,
+# and the cells that served only the pin go.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chains [open $::env(SCAN_REPORT)]
+foreach line [split [read $chains] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 8 || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $fields chain scan_in scan_out clock length inverted first last
+    set flop [$block findInst $last]
+    set port [$block findBTerm $scan_out]
+    if {$flop eq "NULL" || $port eq "NULL"} {
+        error "post_cts: no flop $last or no port $scan_out"
+    }
+    set old_net [$port getNet]
+    $port disconnect
+
+    set buffer [odb::dbInst_create $block $buffer_master "${chain}_scan_out_buffer"]
+    set net [odb::dbNet_create $block "${chain}_scan_out"]
+    [$buffer findITerm A] connect [[$flop findITerm QN] getNet]
+    [$buffer findITerm Y] connect $net
+    $port connect $net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+
+    # cells left without a load
+    set nets [list $old_net]
+    set removed 0
+    while {[llength $nets]} {
+        set nets [lassign $nets next]
+        if {[llength [$next getBTerms]] || [llength [$next getITerms]] != 1} {
+            continue
+        }
+        set pin [lindex [$next getITerms] 0]
+        set driver [$pin getInst]
+        if {![$pin isOutputSignal] || [$driver isDoNotTouch] || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $next
+        incr removed
+    }
+    utl::info FLW 22 "post_cts: $scan_out driven by ${chain}_scan_out_buffer beside $last, $removed cells removed."
+}
+close $chains
+detailed_placement
+
+# ---- setup and hold repair ----
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,6 @@
+# -----------------------------------------------------------------------------
+# post_floorplan.tcl: partition hook after the floorplan
+# -----------------------------------------------------------------------------
+
+# ---- scan flops ----
+source $::env(FLOW_DIR)/scripts/scan_swap.tcl

@@ -1,0 +1,38 @@
+Layout runs
+===========
+
+1 Runs
+------
+
+Every placement run of either level is listed in the following table, in
+the order in which it was made. Each run has a record of the same name.
+Timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5 % derates and
+30 ps of uncertainty, on wires estimated from the placement and with ideal
+clocks. Hold, global routing and DRC are not reached by any of these runs.
+Utilization is standard-cell area, taps included, over the rows, which the
+floorplan cuts around macros and their halos.
+
+================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
+Run               Level      RTL          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Area (um2)  Utilization
+================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
+place_part_01     tfo_part   cdc68d3 (1)  placed       +25.0     0         not run   not run     not    4,420       38.8 %
+place_part_02     tfo_part   cdc68d3 (1)  placed       +11.1     0         not run   not run     not    4,397       48.6 %
+place_top_01      tfo_top    cdc68d3 (1)  placed       -35.4     -35.4     not run   not run     not    4,241       22.7 %
+place_top_02      tfo_top    cdc68d3 (1)  placed       +26.8     0         not run   not run     not    4,261       21.4 %
+place_top_03      tfo_top    618e271 (2)  placed       -95.7     -558.7    not run   not run     not    4,262       21.4 %
+place_top_04      tfo_top    618e271 (2)  placed       +78.4     0         not run   not run     not    4,248       21.4 %
+place_part_03     tfo_part   9aa3f0a      placed       +31.9     0         not run   not run     not    4,363       48.3 %
+place_top_05      tfo_top    9aa3f0a      placed       +67.8     0         not run   not run     not    4,255       21.5 %
+================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
+
+(1) Netlists synthesized from the working tree between commits cdc68d3 and
+618e271, with RTL changes not yet committed. The partition's is that of the
+first synthesis in all four runs.
+
+(2) The top's netlist from commit 618e271. The partition in these runs is
+the netlist of the first synthesis, because the flow then kept a stale copy
+of the partition's netlist (see place_part_03).
+
+Layout scripts, constraints and the synthesis script were uncommitted
+working-tree files in every run. Area is the placed standard-cell area of
+the level alone; the top's excludes the partitions.

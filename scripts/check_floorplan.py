@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_floorplan.py: placed design against floorplan and scan targets
+# -----------------------------------------------------------------------------
+"""Holds a placed DEF and the flow's settings to the floorplan's targets.
+
+Checks outline, utilization, keep-outs, pin sides and order, macro
+orientation, scan chains, the scan enable tree and routing layers. Prints
+one line per check and ends with FLOORPLAN PASS or FLOORPLAN FAIL (exit 1).
+"""
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan"))
+import lef  # noqa: E402
+
+UTIL_FLOOR       = 0.8
+CHAIN_SPREAD     = 0.10
+EDGE_TOLERANCE   = 0.5
+PIN_FACING_ROOM  = 10.0
+CHANNEL_LIMIT    = 12.0
+
+# place_macro puts a block's pins on their tracks, which moves it by up to
+# half a track pitch of the upper layers.
+PLACE_TOLERANCE  = 0.1
+
+ORIENT_DEF = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270",
+              "FW": "MXR90", "FE": "MYR90"}
+
+
+# -----------------------------------------------------------------------------
+# DEF reader
+# -----------------------------------------------------------------------------
+class Design:
+    def __init__(self):
+        self.units = 1000
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.special_layers = set()
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    design = Design()
+    with open(path) as handle:
+        text = handle.read()
+
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    design.units = int(match.group(1))
+    scale = float(design.units)
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design.die = tuple(int(v) / scale for v in match.groups())
+
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(v) for v in row.groups())
+        design.rows.append((x / scale, y / scale, (x + count * step) / scale))
+
+    section = section_text(text, "COMPONENTS")
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        name, master = unescape(words[1]), words[2]
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        location = None
+        if place:
+            location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+        design.components[name] = (master, location)
+
+    section = section_text(text, "PINS")
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = unescape(words[1])
+        net = re.search(r"\+ NET (\S+)", statement)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        special = "+ SPECIAL" in statement
+        entry = {"net": unescape(net.group(1)) if net else None, "special": special,
+                 "layer": layer.group(1) if layer else None, "location": None}
+        if place and layer:
+            x1, y1, x2, y2 = (int(v) / scale for v in layer.groups()[1:])
+            ox, oy = int(place.group(2)) / scale, int(place.group(3)) / scale
+            entry["location"] = (ox + (x1 + x2) / 2, oy + (y1 + y2) / 2)
+        design.pins[name] = entry
+
+    section = section_text(text, "NETS")
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = unescape(words[1])
+        design.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)]
+
+    section = section_text(text, "SPECIALNETS")
+    design.special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section))
+    return design
+
+
+def section_text(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if match is None:
+        raise SystemExit(f"check_floorplan: the DEF has no {name} section")
+    return match.group(1)
+
+
+def read_make(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+# -----------------------------------------------------------------------------
+# checks
+# -----------------------------------------------------------------------------
+class Checks:
+    def __init__(self):
+        self.failures = 0
+
+    def report(self, name, passed, detail):
+        print(f"{'pass' if passed else 'FAIL'}  {name:<22} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def footprint(component, library):
+    master, location = component
+    macro = library.macros.get(master)
+    if macro is None or location is None:
+        return None
+    x, y, orient = location
+    width, height = macro.width, macro.height
+    if ORIENT_DEF.get(orient, "R0") in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def inside(box, region):
+    return box[0] >= region[0] - 1e-6 and box[2] <= region[2] + 1e-6 \
+        and box[1] >= region[1] - 1e-6 and box[3] <= region[3] + 1e-6
+
+
+def check_outline(checks, design, plan):
+    die = list(design.die)
+    planned = plan["die"]
+    passed = all(abs(a - b) < 0.01 for a, b in zip(die, planned))
+    checks.report("outline", passed, f"die {die[2]:.2f} x {die[3]:.2f} um, planned {planned[2]:.2f} x {planned[3]:.2f}")
+
+
+def standard_cells(design, library):
+    for name, component in design.components.items():
+        macro = library.macros.get(component[0])
+        if macro is None or macro.kind == "BLOCK":
+            continue
+        if component[0].startswith(("FILLER", "DECAP")):
+            continue
+        yield name, component, macro
+
+
+def check_utilization(checks, design, plan, library):
+    site = next(iter(library.sites.values()))
+    row_area = sum((x2 - x1) * site.height for x1, _, x2 in design.rows)
+    cell_area = sum(macro.area for _, _, macro in standard_cells(design, library))
+    util = cell_area / row_area if row_area else 0.0
+    low = UTIL_FLOOR * plan["placement_util_target"]
+    high = plan["routed_util_target"]
+    checks.report("utilization", low <= util <= high,
+                  f"{100 * util:.1f} % of the rows (first placement planned near "
+                  f"{100 * plan['placement_util_target']:.1f} %, routed target {100 * high:.0f} %)")
+
+
+def check_keepouts(checks, design, plan, library):
+    halo = plan["halo_um"]
+    blocks = {}
+    for name, component in design.components.items():
+        macro = library.macros.get(component[0])
+        if macro is not None and macro.kind == "BLOCK":
+            blocks[name] = footprint(component, library)
+
+    intruders = []
+    for name, component, macro in standard_cells(design, library):
+        box = footprint(component, library)
+        if box is None:
+            intruders.append(f"{name} unplaced")
+            continue
+        for block, area in blocks.items():
+            grown = (area[0] - halo, area[1] - halo, area[2] + halo, area[3] + halo)
+            if overlap(box, grown):
+                intruders.append(f"{name} in the halo of {block}")
+                break
+    checks.report("halos", not intruders,
+                  f"{len(intruders)} cells inside a {halo} um macro halo" + (f", first {intruders[0]}" if intruders else ""))
+
+    for keepout in plan["keepouts"]:
+        region = keepout["box"]
+        inside_cells = [name for name, component, macro in standard_cells(design, library)
+                        if footprint(component, library) and overlap(footprint(component, library), region)
+                        and "WELLTAP" not in macro.kind and not component[0].startswith("TAPCELL")]
+        inside_blocks = [name for name, box in blocks.items() if overlap(box, region)]
+        if keepout["kind"] == "soft":
+            checks.report("keep-out (soft)", not inside_blocks,
+                          f"{len(inside_cells)} cells placed by legalization or repair in the channel "
+                          f"{region[0]:.1f}..{region[2]:.1f} um, no macro")
+        else:
+            rows = [row for row in design.rows if row[0] < region[2] - 1e-6 and row[2] > region[0] + 1e-6
+                    and region[1] - 1e-6 <= row[1] < region[3]]
+            passed = not inside_cells and not inside_blocks and not rows
+            checks.report("keep-out (strip)", passed,
+                          f"{len(inside_cells)} cells, {len(inside_blocks)} blocks, {len(rows)} rows in "
+                          f"x {region[0]:.1f}..{region[2]:.1f} um")
+
+
+def side_of(location, die):
+    x, y = location
+    distances = {"W": x - die[0], "E": die[2] - x, "S": y - die[1], "N": die[3] - y}
+    side = min(distances, key=distances.get)
+    return side if distances[side] <= EDGE_TOLERANCE else None
+
+
+def check_pins(checks, design, plan):
+    wrong = []
+    order_faults = []
+    planned = set()
+    for side, bits in plan["pins"].items():
+        layer = plan["pin_layers"][side]
+        positions = []
+        for bit in bits:
+            planned.add(bit)
+            pin = design.pins.get(bit)
+            if pin is None or pin["location"] is None:
+                wrong.append(f"{bit} missing or unplaced")
+                continue
+            placed_side = side_of(pin["location"], design.die)
+            if placed_side != side or pin["layer"] != layer:
+                wrong.append(f"{bit} on {placed_side} {pin['layer']}, planned {side} {layer}")
+            positions.append(pin["location"][1] if side in ("W", "E") else pin["location"][0])
+        if any(b <= a for a, b in zip(positions, positions[1:])):
+            order_faults.append(side)
+    signal_pins = {name for name, pin in design.pins.items() if not pin["special"]}
+    unplanned = sorted(signal_pins - planned)
+    checks.report("pin sides", not wrong and not unplanned,
+                  f"{len(planned)} pins on their planned edge and layer"
+                  + (f"; {len(wrong)} not, first {wrong[0]}" if wrong else "")
+                  + (f"; {len(unplanned)} unplanned, first {unplanned[0]}" if unplanned else ""))
+    checks.report("pin order", not order_faults,
+                  "every edge in its planned order" if not order_faults else f"order broken on {order_faults}")
+
+
+def pin_edge_after(edge, orient):
+    mirror_y = {"W": "E", "E": "W", "S": "S", "N": "N"}
+    mirror_x = {"W": "W", "E": "E", "S": "N", "N": "S"}
+    rotate = {"W": "E", "E": "W", "S": "N", "N": "S"}
+    if orient == "MY":
+        return mirror_y[edge]
+    if orient == "MX":
+        return mirror_x[edge]
+    if orient == "R180":
+        return rotate[edge]
+    return edge
+
+
+def check_macros(checks, design, plan, library):
+    faults = []
+    core = plan["core"]
+    boxes = {}
+    for entry in plan["macros"] + plan.get("partitions", []):
+        component = design.components.get(entry["name"])
+        if component is None or component[1] is None:
+            faults.append(f"{entry['name']} missing or unplaced")
+            continue
+        boxes[entry["name"]] = footprint(component, library)
+        orient = ORIENT_DEF.get(component[1][2], component[1][2])
+        if orient != entry["orient"]:
+            faults.append(f"{entry['name']} is {orient}, planned {entry['orient']}")
+        if abs(component[1][0] - entry["x"]) > PLACE_TOLERANCE or abs(component[1][1] - entry["y"]) > PLACE_TOLERANCE:
+            faults.append(f"{entry['name']} at {component[1][0]:.3f} {component[1][1]:.3f}, planned "
+                          f"{entry['x']:.3f} {entry['y']:.3f}")
+
+    # pin edges face room for logic, not the core's edge or a neighbour's back
+    for entry in plan["macros"]:
+        box = boxes.get(entry["name"])
+        if box is None:
+            continue
+        edge = pin_edge_after(entry["pin_edge"], entry["orient"])
+        if edge == "W":
+            room = box[0] - max([core[0]] + [b[2] for n, b in boxes.items() if n != entry["name"]
+                                             and b[2] <= box[0] + 1e-6 and b[1] < box[3] and box[1] < b[3]])
+        elif edge == "E":
+            room = min([core[2]] + [b[0] for n, b in boxes.items() if n != entry["name"]
+                                    and b[0] >= box[2] - 1e-6 and b[1] < box[3] and box[1] < b[3]]) - box[2]
+        else:
+            room = 0.0
+        if room < PIN_FACING_ROOM:
+            faults.append(f"{entry['name']} has its pins on {edge} with {room:.1f} um of room")
+
+    for block in design.components:
+        master = library.macros.get(design.components[block][0])
+        if master is not None and master.kind == "BLOCK" and block not in boxes:
+            faults.append(f"{block} is not in the floorplan")
+    checks.report("macros", not faults,
+                  f"{len(boxes)} blocks placed and oriented as planned, pin edges facing logic"
+                  if not faults else f"{len(faults)} faults, first {faults[0]}")
+
+    if plan.get("partitions"):
+        parts = [boxes[p["name"]] for p in plan["partitions"] if p["name"] in boxes]
+        gaps = []
+        for a in parts:
+            for b in parts:
+                if a is b:
+                    continue
+                if b[0] >= a[2] - 1e-6 and b[1] < a[3] and a[1] < b[3]:
+                    gaps.append(b[0] - a[2])
+                if b[1] >= a[3] - 1e-6 and b[0] < a[2] and a[0] < b[2]:
+                    gaps.append(b[1] - a[3])
+        widest = max(gaps) if gaps else 0.0
+        checks.report("channels", bool(gaps) and widest <= CHANNEL_LIMIT + 1e-6,
+                      f"widest channel between partitions {widest:.2f} um, limit {CHANNEL_LIMIT} um")
+        strip = plan["narrowed_edge_um"]
+        reach = max(box[2] for box in boxes.values())
+        checks.report("narrowed edge", reach <= strip - 1e-6,
+                      f"blocks reach x {reach:.2f} um, the narrowed die ends at {strip:.2f} um")
+
+
+def check_scan(checks, design, plan, library):
+    drivers = {}
+    loads = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            loads.setdefault(net, []).append((instance, pin))
+    pin_of = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            pin_of[(instance, pin)] = net
+            if instance == "PIN":
+                pin_of[("PIN", pin)] = net
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if pin in ("QN", "Y", "Q", "GCLK", "H", "L", "CON", "SN"):
+                drivers[net] = (instance, pin)
+
+    scan_flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+    sync = tuple(plan["sync_prefixes"])
+    synchronizers = {name for name in design.components if name.startswith(tuple(p + "." for p in sync))
+                     or name.startswith(tuple(p + "/" for p in sync))}
+
+    def through_buffers(net):
+        """Sinks of a net behind buffers and inverters, with their parity.
+
+        The placer's repairs may move a load behind an existing inverter and
+        a new one, so a link is any path of buffers and inverters, and it
+        keeps its polarity when the inverters on it are even in number.
+        """
+        sinks, nets, pending = [], {net: 0}, [(net, 0)]
+        while pending:
+            current, parity = pending.pop()
+            for instance, pin in loads.get(current, []):
+                master = design.components.get(instance, ("", None))[0]
+                if pin == "A" and re.match(r"^(BUF|HB|INV|CKINV)", master):
+                    behind = pin_of.get((instance, "Y"))
+                    flipped = parity ^ (1 if "INV" in master else 0)
+                    if behind is not None and behind not in nets:
+                        nets[behind] = flipped
+                        pending.append((behind, flipped))
+                elif (instance, pin) != drivers.get(current):
+                    sinks.append((instance, pin, parity))
+        return sinks, nets
+
+    seen = set()
+    lengths = []
+    faults = []
+    for chain_in, chain_out, clock in plan["scan_chains"]:
+        net = pin_of.get(("PIN", chain_in))
+        last = None
+        length = 0
+        while net is not None:
+            sinks, nets = through_buffers(net)
+            nexts = [instance for instance, pin, parity in sinks if pin == "SI"]
+            if any(parity for _, pin, parity in sinks if pin == "SI"):
+                faults.append(f"{chain_in} links {nexts[0]} through an odd number of inverters")
+            if not nexts:
+                break
+            if len(nexts) > 1:
+                faults.append(f"{chain_in} forks at net {net}")
+                break
+            flop = nexts[0]
+            if flop in seen:
+                faults.append(f"{chain_in} reaches {flop} twice")
+                break
+            seen.add(flop)
+            if flop in synchronizers:
+                faults.append(f"{chain_in} passes synchronizer flop {flop}")
+            length += 1
+            last = flop
+            net = pin_of.get((flop, "QN"))
+        end = pin_of.get(("PIN", chain_out))
+        if net is None or through_buffers(net)[1].get(end, 1) != 0:
+            faults.append(f"{chain_in} does not end on {chain_out}")
+        elif last in synchronizers:
+            faults.append(f"{chain_in} ends on a synchronizer")
+        lengths.append((clock, length))
+
+    missing = scan_flops - seen
+    by_clock = {}
+    for clock, length in lengths:
+        by_clock.setdefault(clock, []).append(length)
+    spread_faults = []
+    for clock, values in by_clock.items():
+        if max(values) - min(values) > max(1, CHAIN_SPREAD * max(values)):
+            spread_faults.append(f"{clock} {values}")
+    stray_sync = [name for name in synchronizers if design.components[name][0].startswith("SDF")]
+    passed = not faults and not missing and not spread_faults and not stray_sync and scan_flops
+    detail = f"{len(plan['scan_chains'])} chains, lengths {[l for _, l in lengths]}, {len(scan_flops)} scan flops"
+    if missing:
+        detail += f"; {len(missing)} off every chain, first {sorted(missing)[0]}"
+    if faults:
+        detail += f"; {faults[0]}"
+    if spread_faults:
+        detail += f"; unbalanced {spread_faults[0]}"
+    if stray_sync:
+        detail += f"; synchronizer swapped: {stray_sync[0]}"
+    checks.report("scan chains", bool(passed), detail)
+
+    # enable tree: every scan flop's SE reached from the port through buffers
+    enable_net = pin_of.get(("PIN", "scan_en"))
+    sinks, nets = through_buffers(enable_net) if enable_net else ([], {})
+    reached = {(instance, pin) for instance, pin, parity in sinks if parity == 0}
+    widest = max((len([1 for instance, pin in loads.get(net, []) if (instance, pin) != drivers.get(net)])
+                  for net in nets), default=0)
+    unreached = [flop for flop in scan_flops if (flop, "SE") not in reached]
+    limit = plan.get("scan_fanout", 16)
+    checks.report("scan enable tree", not unreached and widest <= limit,
+                  f"{len(scan_flops) - len(unreached)} of {len(scan_flops)} scan enables reached through "
+                  f"{len(nets)} nets, widest fanout {widest}, limit {limit}")
+
+
+def check_layers(checks, design, plan, settings, abstract, library):
+    top = plan["routing_layers"][1]
+    faults = []
+    if settings.get("MAX_ROUTING_LAYER") != top:
+        faults.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, planned {top}")
+    routing = [name for name in library.routing_layers() if re.match(r"^M\d+$", name)]
+    top_level = routing.index(top)
+    for name, pin in design.pins.items():
+        if pin["layer"] and not pin["special"] and routing.index(pin["layer"]) > top_level:
+            faults.append(f"pin {name} on {pin['layer']}")
+    if plan["level"] == "partition":
+        above = sorted(layer for layer in design.special_layers if routing.index(layer) > top_level)
+        if above:
+            faults.append(f"supply grid on {above}")
+    if abstract:
+        with open(abstract) as handle:
+            text = handle.read()
+        obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.S | re.M)
+        blocked = re.findall(r"LAYER (\S+) ;", obstruction.group(1)) if obstruction else []
+        wanted = routing[:routing.index("M5") + 1]
+        if blocked != wanted:
+            faults.append(f"abstract blocks {blocked}, wanted {wanted}")
+        pin_layers = set(re.findall(r"^\s*LAYER (\S+) ;", text[:obstruction.start()] if obstruction else text, re.M))
+        high = sorted(layer for layer in pin_layers if layer in routing and routing.index(layer) > routing.index("M5"))
+        if high:
+            faults.append(f"abstract pins on {high}")
+    checks.report("routing layers", not faults,
+                  f"signals to {top}" + (", abstract blocks M1 to M5" if abstract else "")
+                  + (f"; {faults[0]}" if faults else ""))
+
+
+# -----------------------------------------------------------------------------
+# command line
+# -----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan", required=True, help="floorplan.json of the level")
+    parser.add_argument("--settings", nargs="+", required=True, help="the flow's settings (make files)")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--abstract", help="the partition's abstract LEF")
+    args = parser.parse_args()
+
+    for path in [args.def_file, args.floorplan] + args.settings + args.lef + ([args.abstract] if args.abstract else []):
+        if not os.path.isfile(path):
+            print(f"FAIL  inputs                 {path} is missing")
+            print("FLOORPLAN FAIL")
+            return 1
+
+    with open(args.floorplan) as handle:
+        plan = json.load(handle)
+    library = lef.Library()
+    for path in args.lef:
+        library.read(path)
+    design = read_def(args.def_file)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_make(path))
+
+    print(f"check_floorplan: {plan['design']} ({plan['level']}) from {args.def_file}")
+    checks = Checks()
+    check_outline(checks, design, plan)
+    check_utilization(checks, design, plan, library)
+    check_keepouts(checks, design, plan, library)
+    check_pins(checks, design, plan)
+    check_macros(checks, design, plan, library)
+    check_scan(checks, design, plan, library)
+    check_layers(checks, design, plan, settings, args.abstract, library)
+
+    print("FLOORPLAN PASS" if checks.failures == 0 else f"FLOORPLAN FAIL ({checks.failures} checks)")
+    return 0 if checks.failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+#------------------------------------------------------------------------------
+# scan_shift_sim.py
+# Scan shift simulation through every chain
+#------------------------------------------------------------------------------
+"""Shift a known pattern through every scan chain of a level's netlist in a
+four-state simulation, and check that each chain gives it back after its
+stated length, inverted where the chain inverts.
+
+The chain file comes from the scan stitch. Its first line names the
+columns, and each later line is one chain, for example
+
+    # chain   scan_in     scan_out     clock     length  inverted
+    chain0    scan_in[0]  scan_out[0]  core_clk  830     0
+
+Columns other than these are ignored. inverted is 1 where scan_out gives the
+complement of the bit shifted in.
+
+Every clock port runs at the shift period, scan_en is 1, active-low resets
+are held inactive and every other input is X, so that a chain that leans on
+functional state fails. Exit 0 when every chain passes, 1 otherwise or when
+the run can't be made.
+"""
+
+import argparse
+import glob
+import os
+import random
+import re
+import subprocess
+import sys
+
+from kit_cells import KIT_CELLS, cell_library, modules_in
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SIMULATOR = os.environ.get("CHECK_SIM_FOUR_STATE", os.path.join(ROOT, "tools/hooks/sim_four_state.sh"))
+REQUIRED = ("scan_in", "scan_out", "length", "inverted")
+EXTRA_BITS = 64
+SHIFT_PERIOD_NS = 10.0
+TIMEOUT_S = 3600
+
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
+BIT = re.compile(r"^(\w+)(?:\[(\d+)\])?$")
+
+
+def fail(text):
+    print(f"scan_shift_sim: FAIL: {text}")
+    sys.exit(1)
+
+
+#==============================================================================
+# Inputs
+#==============================================================================
+
+def read_chains(path):
+    with open(path, encoding="utf-8") as source:
+        lines = [line.split() for line in source if line.strip()]
+    if not lines or lines[0][0] != "#":
+        fail(f"{path}: the first line must name the columns")
+    columns = lines[0][1:]
+    missing = [name for name in REQUIRED if name not in columns]
+    if missing:
+        fail(f"{path}: no column {', '.join(missing)} (columns: {' '.join(columns)})")
+    chains = []
+    for number, words in enumerate(lines[1:], 2):
+        if words[0].startswith("#"):
+            continue
+        if len(words) < len(columns):
+            fail(f"{path}:{number}: {len(words)} fields, {len(columns)} columns")
+        row = dict(zip(columns, words))
+        try:
+            length = int(row["length"])
+            inverted = int(row["inverted"])
+        except ValueError:
+            fail(f"{path}:{number}: length and inverted must be whole numbers")
+        if length < 1 or inverted not in (0, 1):
+            fail(f"{path}:{number}: length {length} or inverted {inverted} out of range")
+        name = row.get("chain", row.get("name", f"chain{len(chains)}"))
+        chains.append({"name": name, "scan_in": row["scan_in"], "scan_out": row["scan_out"],
+                       "length": length, "inverted": inverted})
+    if not chains:
+        fail(f"{path}: no chains")
+    return chains
+
+
+def module_ports(paths, top):
+    """[(direction, name, msb, lsb)] of the top module, from its netlist."""
+    for path in paths:
+        with open(path, encoding="utf-8", errors="replace") as source:
+            text = source.read()
+        match = re.search(r"^\s*module\s+" + re.escape(top) + r"\b.*?^\s*endmodule", text, re.M | re.S)
+        if not match:
+            continue
+        ports = []
+        for direction, msb, lsb, names in PORT.findall(match.group(0)):
+            for name in names.split(","):
+                name = name.strip()
+                ports.append((direction, name, None if msb == "" else int(msb), None if lsb == "" else int(lsb)))
+        if not ports:
+            fail(f"{path}: module {top} declares no ports")
+        return ports
+    fail(f"no netlist defines module {top}")
+
+
+def port_bit(ports, text):
+    match = BIT.match(text)
+    if not match:
+        fail(f"cannot read port '{text}'")
+    name, index = match.group(1), match.group(2)
+    for direction, port, msb, lsb in ports:
+        if port != name:
+            continue
+        if index is None and msb is None:
+            return direction, name
+        if index is not None and msb is not None and min(msb, lsb) <= int(index) <= max(msb, lsb):
+            return direction, f"{name}[{index}]"
+    fail(f"{text} is not a port of the netlist")
+
+
+#==============================================================================
+# Harness
+#==============================================================================
+
+def harness(top, ports, chains, patterns, clocks, enable, held):
+    cycles = max(chain["length"] + len(patterns[index]) for index, chain in enumerate(chains))
+    lines = ["// Generated by scripts/scan_shift_sim.py", "`timescale 1ns/1ps", "",
+             "module scan_shift_tb;", ""]
+    for direction, name, msb, lsb in ports:
+        width = "" if msb is None else f"[{msb}:{lsb}] "
+        if direction == "input":
+            if name in clocks:
+                value = "1'b0"
+            elif name == enable:
+                value = "1'b1"
+            elif name in held:
+                value = f"1'b{held[name]}"
+            else:
+                value = "'x"
+            lines.append(f"  logic {width}{name} = {value};")
+        else:
+            lines.append(f"  wire  {width}{name};")
+    lines += ["", f"  {top} dut ("]
+    lines.append(",\n".join(f"    .{name} ({name})" for _, name, _, _ in ports))
+    lines += ["  );", ""]
+    toggles = " ".join(f"{name} = ~{name};" for name in clocks)
+    lines += [f"  always #({SHIFT_PERIOD_NS / 2}) begin {toggles} end", ""]
+    for index, pattern in enumerate(patterns):
+        lines.append(f"  localparam bit [{len(pattern) - 1}:0] PATTERN_{index} = {len(pattern)}'b{pattern[::-1]};")
+        lines.append(f"  string seen_{index} = \"\";")
+    clock = clocks[0]
+    lines += ["", "  initial begin", f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin"]
+    for index, chain in enumerate(chains):
+        size = len(patterns[index])
+        lines.append(f"      {chain['scan_in']} = cycle < {size} ? PATTERN_{index}[cycle] : 1'b0;")
+    lines += [f"      @(posedge {clock});", f"      @(negedge {clock});"]
+    for index, chain in enumerate(chains):
+        lines.append(f"      seen_{index} = {{seen_{index}, $sformatf(\"%b\", {chain['scan_out']})}};")
+    lines += ["    end"]
+    for index in range(len(chains)):
+        lines.append(f"    $display(\"SCAN_OUT {index} %s\", seen_{index});")
+    lines += ["    $display(\"SCAN_SHIFT END\");", "    $finish;", "  end", "", "endmodule", ""]
+    return "\n".join(lines)
+
+
+#==============================================================================
+# Judgement
+#==============================================================================
+
+def expected_bits(pattern, length, inverted, cycles):
+    """What scan_out shows after each shift edge: unknown until the chain fills."""
+    bits = []
+    for shifted in range(1, cycles + 1):
+        index = shifted - length
+        if 0 <= index < len(pattern):
+            bits.append(str(int(pattern[index]) ^ inverted))
+        else:
+            bits.append("-")
+    return "".join(bits)
+
+
+def best_fit(pattern, seen, most):
+    """Length and inversion that explain what was seen, or None."""
+    for length in range(1, most + 1):
+        for inverted in (0, 1):
+            expected = expected_bits(pattern, length, inverted, len(seen))
+            if all(want == "-" or want == got for want, got in zip(expected, seen)) \
+                    and any(want != "-" for want in expected):
+                return length, inverted
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", action="append", required=True,
+                        help="netlist of the level, then of each hardened block inside it")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--chains", required=True, help="chain file written by the scan stitch")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/scan_shift"))
+    parser.add_argument("--kit-cells", default=KIT_CELLS)
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--clock", action="append", help="clock port (default: every input named *clk)")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    for path in args.netlist + [args.chains]:
+        if not os.path.isfile(path):
+            fail(f"missing {path}")
+    chains = read_chains(args.chains)
+    ports = module_ports(args.netlist, args.top)
+    inputs = {name for direction, name, _, _ in ports if direction == "input"}
+    clocks = args.clock or sorted(name for name in inputs if name.endswith("clk"))
+    if not clocks or any(name not in inputs for name in clocks):
+        fail(f"clock ports {clocks} are not all inputs of {args.top}")
+    if args.scan_enable not in inputs:
+        fail(f"{args.scan_enable} is not an input of {args.top}")
+    held = {name: 1 for name in inputs if name.startswith("rst") and name.endswith("_n")}
+    for chain in chains:
+        direction, chain["scan_in"] = port_bit(ports, chain["scan_in"])
+        if direction != "input":
+            fail(f"{chain['name']}: {chain['scan_in']} is not an input")
+        direction, chain["scan_out"] = port_bit(ports, chain["scan_out"])
+        if direction != "output":
+            fail(f"{chain['name']}: {chain['scan_out']} is not an output")
+
+    # patterns: both values and both transitions early, then random
+    generator = random.Random(args.seed)
+    patterns = []
+    for chain in chains:
+        size = chain["length"] + EXTRA_BITS
+        patterns.append(("0011" + "".join(generator.choice("01") for _ in range(size)))[:size])
+
+    # sources
+    out_dir = os.path.abspath(os.path.join(args.out, args.top))
+    os.makedirs(out_dir, exist_ok=True)
+    try:
+        cells = cell_library(os.path.join(out_dir, "cells"), args.kit_cells)
+    except OSError as error:
+        fail(str(error))
+    defined = modules_in(cells)
+    models = [path for path in sorted(glob.glob(os.path.join(ROOT, "models/*.v")))
+              if not modules_in([path]) & defined]
+    bench = os.path.join(out_dir, "scan_shift_tb.sv")
+    with open(bench, "w", encoding="utf-8") as output:
+        output.write(harness(args.top, ports, chains, patterns, clocks, args.scan_enable, held))
+    list_path = os.path.join(out_dir, "files.f")
+    with open(list_path, "w", encoding="utf-8") as listing:
+        listing.write("\n".join(cells + models + [os.path.abspath(path) for path in args.netlist] + [bench]) + "\n")
+
+    # run
+    log_path = os.path.join(out_dir, "sim.log")
+    try:
+        with open(log_path, "w", encoding="utf-8") as log:
+            result = subprocess.run([SIMULATOR, "--gates", list_path, "scan_shift_tb"], cwd=ROOT, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=TIMEOUT_S, check=False)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation ran past {TIMEOUT_S} s ({log_path})")
+    except OSError as error:
+        fail(f"simulator did not start: {error}")
+    with open(log_path, encoding="utf-8", errors="replace") as log:
+        text = log.read()
+    if result.returncode != 0 or "SCAN_SHIFT END" not in text:
+        fail(f"simulation did not finish (exit {result.returncode}, {log_path})")
+    seen = dict(re.findall(r"^SCAN_OUT (\d+) ([01xz]*)$", text, re.M))
+
+    # compare
+    failures = []
+    for index, chain in enumerate(chains):
+        observed = seen.get(str(index))
+        if observed is None:
+            failures.append(f"{chain['name']}: no output recorded")
+            continue
+        want = expected_bits(patterns[index], chain["length"], chain["inverted"], len(observed))
+        wrong = [cycle for cycle, (bit, got) in enumerate(zip(want, observed)) if bit != "-" and bit != got]
+        if not wrong:
+            continue
+        fit = best_fit(patterns[index], observed, max(c["length"] for c in chains) + EXTRA_BITS)
+        found = f"behaves as length {fit[0]}, inverted {fit[1]}" if fit else "matches no length"
+        failures.append(f"{chain['name']} ({chain['scan_in']} to {chain['scan_out']}): {len(wrong)} bits wrong, "
+                        f"first after shift {wrong[0] + 1} ('{observed[wrong[0]]}'); {found}, "
+                        f"the chain file says length {chain['length']}, inverted {chain['inverted']}")
+    total = sum(chain["length"] for chain in chains)
+    if failures:
+        for failure in failures:
+            print(f"  {failure}")
+        fail(f"{len(failures)} of {len(chains)} chains of {args.top} ({log_path})")
+    print(f"scan_shift_sim: PASS: {len(chains)} chains of {args.top}, {total} flops, "
+          f"each pattern back after its length ({log_path})")
+
+
+if __name__ == "__main__":
+    main()

@@ -54,7 +54,8 @@ Hornworm-TFO specification and Hornworm-TFO interface.
      - Four-state reset simulation, with no control output unknown after
        reset. Bench run ``reset_core``: a core reset in a pass-2 gap with
        the gates closed, then a beat in the first cycle after the reset.
-     - bench run passes on the RTL, four-state simulation open
+     - bench run and four-state simulation pass on the RTL (the simulation
+       first found out_sop and out_eop unknown, fixed in the east skid)
    * - DR-3
      - 26,000 cells at 0.14 µm² fill 54% of the planned logic area at the
        first placement. Scan (+12%) and the clock tree and repair (+8 to

@@ -6,10 +6,11 @@
 """Write the top's bump pads as feed points for the sign-off IR analysis.
 
 Each rail has bumps on a square pitch, the two rails offset by half a pitch
-in both directions. A pad feeds every M9 strap of its rail that lies under
-it, each at several points along the strap, since M9 is thin and a single
-point per bump overstates the drop. The straps are read from a routed DEF.
-Exit 1 on a DEF without M9 straps or on a pad that feeds no strap.
+in both directions, and the joint lattice is centred on the die. A pad feeds
+every M9 strap of its rail that lies under it, each at several points along
+the strap, since M9 is thin and a single point per bump overstates the drop.
+The straps are read from a routed DEF. Exit 1 on a DEF without M9 straps or
+on a pad that feeds no strap.
 """
 
 import argparse
@@ -19,7 +20,7 @@ import sys
 PITCH_UM = 50.0
 PAD_UM = 16.0
 POINTS_ALONG_UM = (-6.0, 0.0, 6.0)
-FIRST_PAD_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAILS = ("VDD", "VSS")
 LAYER = "M9"
 
 
@@ -53,19 +54,22 @@ def read_straps(path):
     return straps, width, height
 
 
+def lattice(length):
+    """Positions of the joint half-pitch lattice along one side, centred."""
+    step = PITCH_UM / 2
+    count = int((length - PAD_UM) // step) + 1
+    first = (length - (count - 1) * step) / 2
+    return [first + index * step for index in range(count)]
+
+
 def pads(net, width, height):
-    """Pad centres of one rail that lie wholly on the die."""
-    x0, y0 = FIRST_PAD_UM[net]
-    half = PAD_UM / 2
-    centres = []
-    y = y0
-    while y + half <= height:
-        x = x0
-        while x + half <= width:
-            centres.append((x, y))
-            x += PITCH_UM
-        y += PITCH_UM
-    return centres
+    """Pad centres of one rail: VDD on the even places of the lattice, VSS
+    on the odd ones, so each rail keeps the full pitch in both directions."""
+    offset = RAILS.index(net)
+    columns = lattice(width)
+    rows = lattice(height)
+    return [(x, y) for row, y in enumerate(rows) for column, x in enumerate(columns)
+            if row % 2 == column % 2 == offset]
 
 
 def main():
@@ -87,7 +91,7 @@ def main():
         "",
         "[power.sources]",
     ]
-    for net in ("VDD", "VSS"):
+    for net in RAILS:
         if not straps.get(net):
             print(f"bump_sources: {net} has no {LAYER} strap in {args.def_file}")
             return 1

@@ -186,8 +186,8 @@ check-vt-top: synth-top
 # through their variable 'build'.
 SIGNOFF = signoff run -D build=$(BUILD) -j $(THREADS)
 
-# The bench passes, so its mutants run with it. Coverage joins at RTL freeze.
-BENCH_CHECKS = lock,design,bench,mutants
+# The bench passes, so its mutants run with it, and coverage since the RTL freeze.
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 bench-part:
 	$(SIGNOFF) signoff/tfo_part.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tfo_part.bench

@@ -13,8 +13,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from channel import SlotSpec, UserSpec, config_packet, slot_beats, synthesize, with_gaps
-from tfo_model import (GENERATED_NOTE, KIND_CONFIG, KIND_PASS1, KIND_PASS2, KIND_RESERVED,
-                       SEGMENT_END, Beat, Entry, out_line, rpt_line, run_beats, stim_line)
+from tfo_model import (CORDIC_ANGLES, GENERATED_NOTE, KIND_CONFIG, KIND_PASS1, KIND_PASS2,
+                       KIND_RESERVED, SEGMENT_END, Beat, Entry, out_line, rpt_line, run_beats,
+                       stim_line)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASES = {}
@@ -34,6 +35,40 @@ def full_slot(spec, **grids):
 
 def clear_marks(beats):
     return [beat._replace(sop=0, eop=0) for beat in beats]
+
+
+def inter_symbol_magnitudes(spec, grid):
+    """max(|XI|, |XQ|) of every user of a slot, as the floor compares it."""
+    model = run_beats(full_slot(replace(spec, mag_floor=0), grid=grid))
+    return [max(abs(record["sums"][2]), abs(record["sums"][3])) for record in model.slots[0]["records"]]
+
+
+def rotation_at_zero(y_i, y_q):
+    """x and y of the rotator after its 16 micro-rotations by phase 0."""
+    x, y, z = 4 * y_i, 4 * y_q, 0
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+    return x, y
+
+
+def rounding_ties(rng, count):
+    """REs whose I or Q, turned by phase 0, lands exactly half-way in rnd(., 17).
+
+    x * 19898 + 2^16 is a multiple of 2^17 exactly when x = 2^15 modulo 2^16.
+    Ties that would saturate are left out.
+    """
+    values = np.arange(-32768, 32768, dtype=np.int64)
+    ties = []
+    while len(ties) < count:
+        other = int(rng.integers(-24000, 24001))
+        x, _ = rotation_at_zero(values, other)
+        ties += [(int(v), other) for v in values[(x % 65536 == 32768) & (np.abs(x) < 200000)]]
+        _, y = rotation_at_zero(other, values)
+        ties += [(other, int(v)) for v in values[(y % 65536 == 32768) & (np.abs(y) < 200000)]]
+    return ties[:count]
 
 
 # =============================================================================
@@ -423,7 +458,39 @@ def wide():
              UserSpec(140, 5, 3, amplitude=2500, to_ns=-250, cfo_hz=-800)]
     spec = SlotSpec(nprb=8, users=users, slot=51, n_id=2047, n_start=17, weight=1, noise=60,
                     seed=1101)
-    return beats + full_slot(spec) + [SEGMENT_END]
+    beats += full_slot(spec)
+
+    # The floor lies between the inter-symbol magnitudes of UEs 21 and 22
+    # (s_X 2 and 3) and four times them, so a lost bit of s_X turns them from
+    # silent to loaded. PRB 11 is outside every user and turns by phase 0;
+    # its pass-2 REs are rounding ties of the rotator gain.
+    users = [UserSpec(20, 0, 1, amplitude=9000, to_ns=100, cfo_hz=300),
+             UserSpec(21, 1, 4, restart=1, amplitude=3000, to_ns=-150, cfo_hz=-450),
+             UserSpec(22, 5, 6, restart=1, amplitude=3000, to_ns=80, cfo_hz=650)]
+    spec = SlotSpec(nprb=12, users=users, slot=52, n_id=2047, n_start=17, weight=1, noise=60,
+                    seed=1102)
+    grid = synthesize(spec)
+    magnitudes = inter_symbol_magnitudes(spec, grid)
+    floor = int(2 * np.sqrt(max(magnitudes[1:]) * min(magnitudes[1:])))
+    assert max(magnitudes[1:]) * 1.3 < floor < min(magnitudes[1:]) * 4 / 1.3 < magnitudes[0], magnitudes
+    spec = replace(spec, mag_floor=floor)
+    ties = np.array(rounding_ties(np.random.default_rng(1103), 64), dtype=np.int16)
+    corrected = grid.copy()
+    corrected[:, 132:144] = ties[np.arange(14 * 12 * 16) % 64].reshape(14, 12, 16, 2)
+    beats += full_slot(spec, grid=grid, pass2_grid=corrected)
+
+    # A pass 2 of two beats, which the bench parks in the east skid buffer.
+    # The advance enable then toggles, so the next pass 1 runs with frozen
+    # cycles inside its inter-symbol bursts.
+    users = [UserSpec(23, 0, 1, amplitude=3000, to_ns=50, cfo_hz=-200)]
+    spec = SlotSpec(nprb=1, users=users, slot=53, n_id=2047, n_start=17, weight=1, noise=60, seed=1104)
+    packet, pass1, pass2 = slot_beats(spec)
+    beats += packet + pass1 + pass2[:1] + [pass2[1]._replace(eop=1)]
+    users = [UserSpec(24, 0, 1, amplitude=4000, to_ns=-60, cfo_hz=500),
+             UserSpec(25, 1, 3, restart=1, amplitude=2500, to_ns=120, cfo_hz=-700)]
+    spec = SlotSpec(nprb=4, users=users, slot=54, n_id=2047, n_start=17, weight=1, noise=60, seed=1105)
+    beats += full_slot(spec)
+    return beats + [SEGMENT_END]
 
 
 # =============================================================================

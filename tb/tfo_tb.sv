@@ -771,12 +771,20 @@ module tfo_tb;
   localparam int EAST_HOLD   = 150;
   localparam int EAST_PULSED = 400;
 
+  // A pass 2 of two beats in wide parks both in the east skid buffer. With
+  // two entries taken the advance enable toggles, so the next pass 1 runs
+  // at half rate with a freeze in every other cycle.
+  localparam int EAST_PARK   = 1500;
+
   int east_stall_start = -1;
+  int park_start       = -1;
 
   initial begin
     forever begin
       core_step();
       if (is_wide && east_stall_start >= 0 && cycle - east_stall_start < EAST_HOLD)
+        out_ready = 1'b0;
+      else if (is_wide && park_start >= 0 && cycle - park_start < EAST_PARK)
         out_ready = 1'b0;
       else if (is_wide && east_stall_start >= 0 && cycle - east_stall_start < EAST_HOLD + EAST_PULSED)
         out_ready = cycle % 3 == 0;
@@ -820,6 +828,8 @@ module tfo_tb;
   int             latency_max     = 0;
   int             pass1_cycle     = -1000;
   int             pass1_stalls    = 0;
+  int             pass2_length    = 0;
+  int             parked_pass1    = 0;
 
   function automatic void skip_out_markers();
     while (out_ptr < out_count && out_mem[out_ptr][259:258] == 2'd3)
@@ -955,6 +965,13 @@ module tfo_tb;
         end
         if (is_wide && in_kind == 2'd2 && in_eop && east_stall_start < 0)
           east_stall_start = cycle;
+        if (in_kind == 2'd2) begin
+          pass2_length = in_sop ? 1 : pass2_length + 1;
+          if (is_wide && in_eop && pass2_length == 2)
+            park_start = cycle;
+        end
+        if (in_kind == 2'd1 && park_start >= 0 && cycle - park_start < EAST_PARK && out_valid === 1'b1)
+          parked_pass1++;
         if (in_kind == 2'd0 && in_sop) begin
           packet_air_load  = in_data[3];
           packet_air_slot  = in_data[143:128];
@@ -1075,6 +1092,9 @@ module tfo_tb;
       $display("wide: %0d east stall cycles within 8 cycles of a pass-1 beat", pass1_stalls);
       if (pass1_stalls == 0)
         error("wide never stalled the east while a pass-1 beat was in the partitions");
+      $display("wide: %0d pass-1 beats taken while two beats were parked at the east", parked_pass1);
+      if (parked_pass1 == 0)
+        error("wide took no pass-1 beat while beats were parked at the east");
     end
     if (is_workload) begin
       if (pass2_index < 2 || load_last <= load_first)

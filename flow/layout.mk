@@ -5,8 +5,9 @@
 #        PART_FUNC_SDC, TOP_FUNC_SDC
 # gives: PART_FLOORPLAN_DEF, PART_PLACED_DEF, TOP_FLOORPLAN_DEF, TOP_PLACED_DEF,
 #        PART_LAYOUT_LOGS, CHECK_FLOORPLAN_PART_ARGS, PART_VIEWS, PART_ROUTED_DEF,
-#        PART_GDS and the targets layout-part, layout-part-full, layout-top,
-#        layout-timing, layout-pictures, check-floorplan
+#        PART_GDS, TOP_FINAL_DEF and the targets layout-part, layout-part-full,
+#        layout-top, layout-top-full, layout-timing, layout-pictures,
+#        check-floorplan
 
 # ---- folders ----
 LAYOUT_BUILD       ?= $(BUILD)/flow_layout
@@ -171,9 +172,11 @@ $(PART_GDS): $(PART_LAYOUT)/finish.done
 # ---- views for the top ----
 # One session per corner, since with several corners loaded the fast view
 # takes the slow clock-to-output. The constraints lose set_driving_cell,
-# which the timing model would count into every arc. The views come from the
-# routed partition with its extracted parasitics, or, with
-# PART_VIEW_STAGE=3_place, from the placement with ideal clocks.
+# which the timing model would count into every arc, and the case analysis
+# on scan_en, so that the models keep the enable's arcs for the top's shift
+# mode. The views come from the routed partition with its extracted
+# parasitics, or, with PART_VIEW_STAGE=3_place, from the placement with
+# ideal clocks.
 PART_VIEW_STAGE    ?= 6_final
 PART_VIEW_DONE     =  $(PART_LAYOUT)/$(if $(filter 3_place,$(PART_VIEW_STAGE)),place,finish).done
 PART_VIEW_SPEF     =  $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PART_RESULTS)/6_final.spef)
@@ -182,7 +185,7 @@ LAYOUT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(LAYOUT_SLOW_LIBS))
 $(PART_VIEWS)/tfo_part.lef: $(PART_VIEW_DONE) flow/scripts/write_views.tcl $(PART_FUNC_SDC)
 	@mkdir -p $(@D)
 	@echo "views: tfo_part abstract and timing models from $(PART_VIEW_STAGE)"
-	@grep -v '^ *set_driving_cell' $(PART_FUNC_SDC) > $(@D)/tfo_part_views.sdc
+	@grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' $(PART_FUNC_SDC) > $(@D)/tfo_part_views.sdc
 	@for corner in slow typical fast; do \
 	    case $$corner in \
 	        slow) libs="$(LAYOUT_SLOW_LIBS)";; \
@@ -199,11 +202,11 @@ $(PART_VIEWS)/tfo_part.lef: $(PART_VIEW_DONE) flow/scripts/write_views.tcl $(PAR
 
 # ---- IR feed points ----
 # The top's M6 straps land on the partition's M5 straps every 5.76 um per
-# net. Every fourth crossing is taken as a feed point, VSS 2.88 um after
-# VDD, for the [power] sources of the sign-off configuration.
+# net, VSS 2.88 um after VDD. Each crossing is a feed point of the [power]
+# sources of the sign-off configuration.
 $(PART_LAYOUT)/power_sources.toml: $(PART_LAYOUT)/finish.done flow/scripts/power_sources.tcl
 	@env LAYOUT_ODB=$(PART_RESULTS)/6_final.odb SOURCE_TOML=$@ SOURCE_LAYER=M5 SOURCE_NETS="VDD VSS" \
-	    SOURCE_PITCH=23.04 SOURCE_OFFSET=1.44 SOURCE_SHIFT=2.88 \
+	    SOURCE_PITCH=5.76 SOURCE_OFFSET=1.44 SOURCE_SHIFT=2.88 \
 	    $(LAYOUT_PIN) $(call run_layout,flow/scripts/power_sources.tcl,$@.log) || { tail -n 20 $@.log; exit 1; }
 	@grep -h 'power_sources:' $@.log
 

@@ -4,13 +4,15 @@ Layout runs
 1 Runs
 ------
 
-Every placement run of either level is listed in the following table, in
-the order in which it was made. Each run has a record of the same name.
-Timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5 % derates and
-30 ps of uncertainty, on wires estimated from the placement and with ideal
-clocks. Hold, global routing and DRC are not reached by any of these runs.
-Utilization is standard-cell area, taps included, over the rows, which the
-floorplan cuts around macros and their halos.
+Every layout run of either level is listed in the following table, in the
+order in which it was made. Each run has a record of the same name. A
+placed run is timed for setup at the slow corner (SS, 0.63 V, 100 C) with
+5 % derates and 30 ps of uncertainty, on wires estimated from the placement
+and with ideal clocks, and reaches no hold, global routing or DRC. A routed
+run gives the sign-off command's worst setup and hold slack over both modes
+and both corners on extracted parasitics, the global router's overflow and
+the count of DRC markers. Utilization is standard-cell area, taps included,
+over the rows, which the floorplan cuts around macros and their halos.
 
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 Run               Level      RTL          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Area (um2)  Utilization
@@ -23,6 +25,7 @@ place_top_03      tfo_top    618e271 (2)  placed       -95.7     -558.7    not r
 place_top_04      tfo_top    618e271 (2)  placed       +78.4     0         not run   not run     not    4,248       21.4 %
 place_part_03     tfo_part   9aa3f0a      placed       +31.9     0         not run   not run     not    4,363       48.3 %
 place_top_05      tfo_top    9aa3f0a      placed       +67.8     0         not run   not run     not    4,255       21.5 %
+part_full_01      tfo_part   a5b9dba      GDS          +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -32,6 +35,9 @@ first synthesis in all four runs.
 (2) The top's netlist from commit 618e271. The partition in these runs is
 the netlist of the first synthesis, because the flow then kept a stale copy
 of the partition's netlist (see place_part_03).
+
+(3) No gcell edge over its tracks. 58 edges exceed the capacity less the
+router's 25 % reserve, by one track each.
 
 Layout scripts, constraints and the synthesis script were uncommitted
 working-tree files in every run. Area is the placed standard-cell area of

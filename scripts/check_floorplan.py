@@ -100,7 +100,9 @@ def read_def(path):
         if len(words) < 2 or words[0] != "-":
             continue
         name = unescape(words[1])
-        design.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # Connections stand before the first property; routing points follow it
+        head = statement.split(" + ", 1)[0]
+        design.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", head)]
 
     section = section_text(text, "SPECIALNETS")
     design.special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section))

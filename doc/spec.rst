@@ -769,9 +769,9 @@ placed in orientation R0 or MY.
 11 Floorplan
 ============
 
-The figures of this section are planned. They are replaced by the measured
-figures after the first full pass (scan, clock tree, repair and routing), and
-the outline is frozen at RTL freeze. The floorplan script derives the outline
+The figures of sections 11.1 to 11.5 are the planned ones. The measured
+figures of the first full pass (scan, clock tree, repair and routing) and the
+outline frozen at RTL freeze are in section 11.6. The floorplan script derives the outline
 from the synthesized netlists by the rules given here.
 
 11.1 Arrangement
@@ -905,6 +905,34 @@ may move, and the top is placed and routed again under the same limits. The
 north, south and west pins keep their coordinates, which is possible because
 all north and south pins lie west of the narrowed edge. The east pins keep
 their order and spacing on the new edge.
+
+
+11.6 Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at commit f439bb5, the RTL of the first full pass. From
+here on an RTL change needs a reason from a report, a review or a failing
+test. The outline follows from that pass (runs part_full_01 and the top's
+first full run) and is fixed. It is listed in the following table.
+
+================================  ===============================
+Figure                            Value
+================================  ===============================
+Die, base revision                386.10 × 241.92 µm (1.60 to 1)
+Core, base revision               381.78 × 237.60 µm
+Die, narrowed revision            355.2 × 241.92 µm
+East reserve                      30.9 µm, 8% of the width
+Partition die                     130.90 × 112.86 µm
+West column                       44.3 µm
+Channels between partitions       11.99 µm
+Partition utilization, routed     49.8%
+================================  ===============================
+
+The partition of the first pass routes at 49.8%, under its target of 54%
+within 3 points, because the clock tree and repair grew its cells by 9.2%
+where section 11.2 allowed 16%. A partition sized for the measured growth,
+128.1 × 111.2 µm, routed at 52.6% in a trial (run part_trial_02). It will be
+placed inside this outline, and the spare width goes to the west column.
 
 12 Power grid and IR drop
 =========================

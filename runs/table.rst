@@ -26,6 +26,8 @@ place_top_04      tfo_top    618e271 (2)  placed       +78.4     0         not r
 place_part_03     tfo_part   9aa3f0a      placed       +31.9     0         not run   not run     not    4,363       48.3 %
 place_top_05      tfo_top    9aa3f0a      placed       +67.8     0         not run   not run     not    4,255       21.5 %
 part_full_01      tfo_part   a5b9dba      GDS          +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
+part_full_02      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
+part_trial_02     tfo_part   a5b9dba (4)  sign-off     +24.2     0         +10.0     0           0      4,485       52.6 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -42,3 +44,12 @@ router's 25 % reserve, by one track each.
 Layout scripts, constraints and the synthesis script were uncommitted
 working-tree files in every run. Area is the placed standard-cell area of
 the level alone; the top's excludes the partitions.
+
+(4) A trial copy of the tree with the partition sized for the measured
+growth and 10 % repair margins, built at three threads and not committed
+(see part_trial_02).
+
+part_full_02 is the whole sign-off of part_full_01's layout made again with
+``--record`` after the IR fix: every check passed but the record, which
+failed only on its own pending row, since removed. Its figures are in
+runs/signoff.csv.

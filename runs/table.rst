@@ -27,6 +27,7 @@ place_part_03     tfo_part   9aa3f0a      placed       +31.9     0         not r
 place_top_05      tfo_top    9aa3f0a      placed       +67.8     0         not run   not run     not    4,255       21.5 %
 part_full_01      tfo_part   a5b9dba      GDS          +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
 part_full_02      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
+part_full_03      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
 part_trial_02     tfo_part   a5b9dba (4)  sign-off     +24.2     0         +10.0     0           0      4,485       52.6 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
@@ -52,4 +53,5 @@ growth and 10 % repair margins, built at three threads and not committed
 part_full_02 is the whole sign-off of part_full_01's layout made again with
 ``--record`` after the IR fix: every check passed but the record, which
 failed only on its own pending row, since removed. Its figures are in
-runs/signoff.csv.
+runs/signoff.csv. part_full_03 is the next whole run on the same layout,
+which ended in SIGNOFF PASS.

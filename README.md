@@ -19,28 +19,35 @@ the free east strip kept for the narrowed revision.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and passes all twelve
-bench runs; both levels are placed at 1.0 GHz. Clock trees, routing, GDS and
-the full sign-off runs are the next work, and every miss is listed in
-`signoff/pending` and `tb/pending`.
+The design is **not signed off**. The RTL is frozen at commit f439bb5 and
+passes all twelve bench runs. Both levels have been taken through scan,
+clock tree, routing and GDS at 1.0 GHz (runs part_full_01 and top_full_01).
+The partition's whole sign-off run ends in SIGNOFF PASS (part_full_03), but
+the partition misses its own utilization target, which the sign-off command
+does not judge. The top's first whole run is
+recorded in runs/top_full_01.rst. Every miss is listed in `signoff/pending`,
+and the outline frozen with the RTL is in section 11.6 of the specification.
 
 The following table gives the specification's targets against the measured
-results, with the run and commit that produced each figure.
+results, with the run and commit that produced each figure. The partition's
+timing views are typical-only for its SRAMs, so figures through them are
+estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained throughput | at least 8 REs per cycle | 8.0 | bench workload (a5b9dba) |
-| Latency, west to east | at most 18 cycles | 17 | bench workload (a5b9dba) |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +31.9 ps partition, +67.8 ps top, placed, ideal clocks | place_part_03, place_top_05 (9aa3f0a) |
-| Hold at FF | slack at least 0 | not run (no clock tree yet) | |
-| SLVT share per level | at most 32% | 13.4% partition, 1.5% top, placed | place_part_03, place_top_05 (9aa3f0a) |
-| core_clk skew across the hierarchy | at most 100 ps | not run | |
-| Idle standard-cell power | at most 15% of full load | not run | |
-| Partition utilization, routed | 54% | 48.3% placed, not routed | place_part_03 (9aa3f0a) |
-| Channels between partitions | at most 12 um | 11.99 um | place_top_05 (9aa3f0a) |
-| Static IR drop | at most 3% per rail | not run | |
-| Outline | about 1.6 by 1 | 386.1 x 241.9 um (1.60), not frozen | place_top_05 (9aa3f0a) |
+| Sustained throughput | at least 8 REs per cycle | 8.0 | bench workload (89b67d0) |
+| Latency, west to east | at most 18 cycles | 17 | bench workload (89b67d0) |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +26.3 ps partition, +71.1 ps top by the partition's model, +17.8 ps flat | part_full_02, top_full_01 (a5b9dba) |
+| Hold at FF | slack at least 0 | +10.4 ps partition, +5.9 ps top and flat | part_full_02, top_full_01 (a5b9dba) |
+| SLVT share per level | at most 32% | 11.6% partition, 1.5% top placed | part_full_01, place_top_05 |
+| core_clk skew across the hierarchy | at most 100 ps | 61.2 ps at SS, 46.7 ps at FF (flat) | top_full_01 |
+| Idle standard-cell power | at most 15% of full load | not measured yet | |
+| Partition utilization, routed | 54% within 3 points | 49.8% (miss); 52.6% in a trial | part_full_01, part_trial_02 |
+| Channels between partitions | at most 12 um | 11.99 um | top_full_01 |
+| Static IR drop | at most 3% per rail | 2.07% top plus 0.32% partition | top_full_01, part_full_01 |
+| Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | top_full_01 |
 | Cells, first synthesis | 26,000 partition, 16,000 top | 29,229 partition, 21,171 top | make synth-part, synth-top (ff72338) |
+| Narrowed revision and pin comparison | both revisions signed off | not built yet | |
 
 ## Running
 

@@ -70,7 +70,9 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        standard cells, under the 3,640 µm² assumed.
      - Floorplan check of the routed partition, 54% within 3 points, in the
        first full pass.
-     - open until the run lands
+     - still open: the routed partition reaches 49.8% (part_full_01); a
+       partition sized for the measured growth reaches 52.6% in a trial
+       (part_trial_02)
    * - DR-4
      - A partition abstract with M6 straps blocks M1 to M6, and M7 runs
        north-south, so 716 east-west nets (four 128-bit readouts and the NE
@@ -83,7 +85,8 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        (specification, section 11.4).
      - Top global route without overflow, and the floorplan check of pin
        sides and routing layers.
-     - open until the run lands
+     - passes: the top's global route has no edge over its tracks
+       (top_full_01)
    * - DR-5
      - Synthesis at two lanes comes out above 26,000 cells and the design
        drops to one lane. The workload then measures 4 REs per cycle against
@@ -150,7 +153,8 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        bump pad is fed as several points on the M9 straps under it, and the
        bump pitch is stated (specification, section 12).
      - Sign-off IR runs of the partition and the top.
-     - open until the run lands
+     - passes: 0.32% in the partition (part_full_03) and 2.07% in the top
+       (top_full_01)
    * - R2-1
      - Shifted products are floored before accumulation. The -0.5 LSB error
        of each adds up over a wide user, and a weak user with zero TO reads
@@ -185,9 +189,10 @@ Hornworm-TFO specification and Hornworm-TFO interface.
      - high
      - The top's IR run applies each partition's workload power at that
        partition's M5 supply pins and fails without it (specification,
-       section 12). Not built yet.
+       section 12).
      - Top IR run of the first full pass.
-     - open until the run lands
+     - passes: the top's IR run draws each partition's 32.12 mW on its M5
+       supply pins (top_full_01)
    * - R2-5
      - Corrected REs overflow 16 bits. A full-scale RE rotated onto an axis
        reaches about 46,340 and wraps to a negative value.

@@ -224,9 +224,20 @@ layout-part-full: $(PART_ROUTED_DEF) $(PART_GDS) $(PART_VIEWS)/tfo_part.lef $(PA
 # partition names that partition's views and GDS.
 TOP_PART_VIEWS     ?= $(PART_VIEWS)
 TOP_PART_GDS       ?=
-TOP_PART_SETTINGS  =  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) $(if $(TOP_PART_GDS),PART_GDS=$(abspath $(TOP_PART_GDS)))
+TOP_PART_TIMING    =  $(TOP_LAYOUT)/part_timing
+TOP_PART_LIBS      =  $(TOP_PART_TIMING)/tfo_part_slow.lib $(TOP_PART_TIMING)/tfo_part_fast.lib
+TOP_PART_SETTINGS  =  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) PART_TIMING=$(abspath $(TOP_PART_TIMING)) \
+                      $(if $(TOP_PART_GDS),PART_GDS=$(abspath $(TOP_PART_GDS)))
 TOP_FINAL_DEF      =  $(TOP_LAYOUT)/tfo_top_final.def
 TOP_FINAL_GDS      =  $(TOP_RESULTS)/6_final.gds
+
+# ---- partition timing for the tree ----
+# The layout reads copies of the partition's models in which the clock pin's
+# max clock tree path is its min one, since the tree builder balances
+# against the max path and that runs past the partition's registers.
+$(TOP_PART_TIMING)/tfo_part_%.lib: $(TOP_PART_VIEWS)/tfo_part_%.lib flow/tfo_top/balance_view.py
+	@mkdir -p $(@D)
+	@python3 flow/tfo_top/balance_view.py $< $@
 
 # ---- floorplan ----
 $(TOP_LAYOUT)/floorplan/floorplan.mk: $(TOP_NETLIST) $(TOP_PART_VIEWS)/tfo_part.lef $(FLOORPLAN_PY)
@@ -247,7 +258,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC)
 
 $(TOP_LAYOUT)/floorplan.done: $(TOP_RESULTS)/1_2_yosys.v $(TOP_LAYOUT)/floorplan/floorplan.mk \
                               flow/tfo_top/config.mk flow/tfo_top/post_floorplan.tcl \
-                              flow/pdn/tfo_top.tcl flow/scripts/scan_swap.tcl $(TOP_PART_VIEWS)/tfo_part.lef
+                              flow/pdn/tfo_top.tcl flow/scripts/scan_swap.tcl $(TOP_PART_VIEWS)/tfo_part.lef \
+                              $(TOP_PART_LIBS)
 	@echo "layout: tfo_top floorplan, scan flops and power grid"
 	@$(call restart_at,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/1_2_yosys.v)
 	@$(call stock_flow,tfo_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_FUNC_SDC),$(TOP_PART_SETTINGS)) \
@@ -278,8 +290,7 @@ layout-top: $(TOP_FLOORPLAN_DEF) $(TOP_PLACED_DEF)
 # ---- clock tree ----
 # The SRAM clock pins, the repair behind the tree and the constraints read
 # again are in the hooks.
-$(TOP_LAYOUT)/cts.done: $(TOP_LAYOUT)/place.done flow/tfo_top/pre_cts.tcl flow/tfo_top/post_cts.tcl \
-                        $(TOP_PART_VIEWS)/tfo_part_slow.lib $(TOP_PART_VIEWS)/tfo_part_fast.lib
+$(TOP_LAYOUT)/cts.done: $(TOP_LAYOUT)/place.done flow/tfo_top/pre_cts.tcl flow/tfo_top/post_cts.tcl $(TOP_PART_LIBS)
 	@echo "layout: tfo_top clock tree and repair"
 	@$(call restart_at,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_LAYOUT)/place.done)
 	@$(call stock_flow,tfo_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_FUNC_SDC),$(TOP_PART_SETTINGS)) \
@@ -346,6 +357,9 @@ endef
 LAYOUT_PICTURES = runs/layout_tfo_part_placed.png runs/layout_tfo_top_placed.png
 
 runs/layout_tfo_part_placed.png: $(PART_PLACED_DEF) flow/scripts/save_picture.tcl
+	@$(call layout_picture,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(PART_MACRO_LEFS),$<,$(PART_LAYOUT))
+
+runs/layout_tfo_part_routed.png: $(PART_ROUTED_DEF) flow/scripts/save_picture.tcl
 	@$(call layout_picture,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(PART_MACRO_LEFS),$<,$(PART_LAYOUT))
 
 runs/layout_tfo_top_placed.png: $(TOP_PLACED_DEF) flow/scripts/save_picture.tcl

@@ -40,13 +40,14 @@ model = "models/fakeram7_64x256.v"
 name  = "fakeram_256x64"
 model = "models/fakeram_256x64.v"
 
-# Each copy counts with the power of the partition's own run, which the IR
-# analysis draws at its M5 supply pins.
+# Each copy counts with the power of the partition's own run, found by its
+# report, which the IR analysis draws at the partition's M5 supply pins.
 [[macro]]
-name = "tfo_part"
-lef  = "$part/views/tfo_part.lef"
-gds  = "$part/tfo_part.gds"
-lib  = { slow = "$part/views/tfo_part_slow.lib", typical = "$part/views/tfo_part_typical.lib", fast = "$part/views/tfo_part_fast.lib" }
+name   = "tfo_part"
+lef    = "$part/views/tfo_part.lef"
+gds    = "$part/tfo_part.gds"
+report = "$part/signoff*/report.json"
+lib    = { slow = "$part/views/tfo_part_slow.lib", typical = "$part/views/tfo_part_typical.lib", fast = "$part/views/tfo_part_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Modes

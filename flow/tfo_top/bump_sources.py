@@ -98,7 +98,7 @@ def main():
         points = []
         for x, y in pads(net, width, height):
             under = [strap for strap in straps[net]
-                     if strap[1] > x - PAD_UM / 2 and strap[0] < x + PAD_UM / 2]
+                     if abs((strap[0] + strap[1]) / 2 - x) <= PAD_UM / 2]
             if not under:
                 print(f"bump_sources: the {net} pad at ({x:g}, {y:g}) has no {LAYER} strap beneath it")
                 return 1

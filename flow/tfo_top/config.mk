@@ -3,9 +3,10 @@
 # -----------------------------------------------------------------------------
 # Read by the stock flow. flow/layout.mk passes LAYOUT_DIR (this level's build
 # folder), LAYOUT_NETLIST, LAYOUT_SDC, FLOW_DIR, PART_VIEWS (the partition's
-# abstract and timing models) and, once the partition is routed, PART_GDS.
+# abstract), PART_TIMING (its timing models as the tree is balanced against
+# them) and, once the partition is routed, PART_GDS.
 
-export FLOW_DIR LAYOUT_DIR PART_VIEWS
+export FLOW_DIR LAYOUT_DIR PART_VIEWS PART_TIMING
 
 export PLATFORM            = asap7
 export DESIGN_NAME         = tfo_top
@@ -24,8 +25,8 @@ export ADDITIONAL_LEFS     = $(foreach macro,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(
                              $(PART_VIEWS)/tfo_part.lef
 export ADDITIONAL_LIBS     = $(foreach macro,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export CORNERS             = slow fast
-export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/tfo_part_slow.lib
-export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/tfo_part_fast.lib
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_TIMING)/tfo_part_slow.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_TIMING)/tfo_part_fast.lib
 
 # The platform sets this list after the design's settings, so it is held
 # with override. DFFHQx4 has no scan twin, and the xp cells crowd pin access.
@@ -65,10 +66,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # ---- clock tree ----
 # The tree is balanced against the partitions' insertion delay, which their
-# timing models state. The repair waits for post_cts.tcl, where the port
+# timing models state as min and max clock tree paths (see balance_view.py).
+# The clock pins' slew limit of the sign-off, 60 ps at the typical corner,
+# binds the tree's leaves. The repair waits for post_cts.tcl, where the port
 # budgets can refer to the built tree.
 export PRE_CTS_TCL                   = $(FLOW_DIR)/tfo_top/pre_cts.tcl
-export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 55
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/tfo_top/post_cts.tcl
 export SETUP_SLACK_MARGIN            = 0

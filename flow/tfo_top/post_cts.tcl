@@ -31,8 +31,11 @@ foreach inst [$block getInsts] {
 }
 
 # ---- SRAM clock pins ----
-# Each SRAM takes the leaf net of the nearest register on its own clock, so
-# that it is clocked with the registers around it.
+# Each SRAM gets a buffer of its own beside the leaf buffer of the nearest
+# register on its clock, fed from the same net, so that it is clocked with
+# the registers around it. Hung on the leaf net itself, an SRAM's clock pin
+# slowed that leaf's edges past the clock slew limit.
+set sram_count 0
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name port_name
     set inst [$block findInst $inst_name]
@@ -56,10 +59,32 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         error "post_cts: no register leaf of $port_name for $inst_name"
     }
-    $pin connect $best
-    puts [format "post_cts: %s/clk on %s, %.1f um from its nearest register" $inst_name [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    if {$leaf_buffer eq "" || ![regexp {^(BUF|HB|CKBUF)} [[$leaf_buffer getMaster] getName]]} {
+        error "post_cts: the leaf [$best getName] of $inst_name has no buffer driving it"
+    }
+    set feed [[$leaf_buffer findITerm A] getNet]
+
+    set name "sram_clkbuf_$sram_count"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_count
+    puts [format "post_cts: %s/clk on %s, fed beside %s, %.1f um from its nearest register" $inst_name $name \
+        [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+global_connect
+detailed_placement
 
 # ---- constraints with the built tree ----
 set ::clock_tree_built 1

@@ -29,6 +29,7 @@ part_full_01      tfo_part   a5b9dba      GDS          +26.3     0         +10.4
 part_full_02      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
 part_full_03      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
 part_trial_02     tfo_part   a5b9dba (4)  sign-off     +24.2     0         +10.0     0           0      4,485       52.6 %
+top_full_01       tfo_top    9aa3f0a      GDS          +71.1 (5) 0         +5.9      0           0      5,495       27.8 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -49,6 +50,9 @@ the level alone; the top's excludes the partitions.
 (4) A trial copy of the tree with the partition sized for the measured
 growth and 10 % repair margins, built at three threads and not committed
 (see part_trial_02).
+
+(5) Sign-off slack of the top with the partitions timed by their models.
+Flat timing of both levels read +17.8 ps setup (SS) and +5.9 ps hold (FF).
 
 part_full_02 is the whole sign-off of part_full_01's layout made again with
 ``--record`` after the IR fix: every check passed but the record, which

@@ -99,9 +99,32 @@ with_output_to_variable annotation report_parasitic_annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "cannot read the parasitic annotation report"
 }
+
+# Drivers of nets with no load (unused adder outputs) carry no parasitics and
+# time nothing, so only drivers with a load count as unannotated
+if {$unannotated > 0} {
+    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+    set loaded 0
+    foreach line [split $listing "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            incr loaded
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            incr loaded
+        }
+    }
+    puts "flat: $unannotated unannotated drivers, $loaded of them with a load"
+    set unannotated $loaded
+}
 if {$unannotated > 0} {
     set listing_path [file join $report_dir unannotated_${mode}_$corner.txt]
-    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
     set handle [open $listing_path w]
     puts $handle $listing
     close $handle

@@ -9,11 +9,13 @@ design  = "designs/tfo_top.json"
 # The top with four partitions runs past the default time-outs.
 patience = 2
 
-# The build folder, which make passes as -D build=..., and the routed
-# partition's views and GDS, which -D part=... can point elsewhere.
+# The build folder, which make passes as -D build=..., the routed
+# partition's views and GDS, which -D part=... can point elsewhere, and the
+# partition's whole sign-off run, which -D part_report=... can name.
 [vars]
-build = "build"
-part  = "build/part_full"
+build       = "build"
+part        = "build/part_full"
+part_report = "build/part_full/signoff*/report.json"
 
 [files]
 synth = "$build/tfo_top/synth/tfo_top.v"
@@ -46,7 +48,7 @@ model = "models/fakeram_256x64.v"
 name   = "tfo_part"
 lef    = "$part/views/tfo_part.lef"
 gds    = "$part/tfo_part.gds"
-report = "$part/signoff*/report.json"
+report = "$part_report"
 lib    = { slow = "$part/views/tfo_part_slow.lib", typical = "$part/views/tfo_part_typical.lib", fast = "$part/views/tfo_part_fast.lib" }
 
 # -----------------------------------------------------------------------------

@@ -362,6 +362,9 @@ runs/layout_tfo_part_placed.png: $(PART_PLACED_DEF) flow/scripts/save_picture.tc
 runs/layout_tfo_part_routed.png: $(PART_ROUTED_DEF) flow/scripts/save_picture.tcl
 	@$(call layout_picture,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(PART_MACRO_LEFS),$<,$(PART_LAYOUT))
 
+runs/layout_tfo_top_routed.png: $(TOP_FINAL_DEF) flow/scripts/save_picture.tcl
+	@$(call layout_picture,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PART_VIEWS)/tfo_part.lef,$<,$(TOP_LAYOUT))
+
 runs/layout_tfo_top_placed.png: $(TOP_PLACED_DEF) flow/scripts/save_picture.tcl
 	@$(call layout_picture,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PART_VIEWS)/tfo_part.lef,$<,$(TOP_LAYOUT))
 

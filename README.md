@@ -11,11 +11,13 @@ hardened partitions and 15 SRAM macros. The specification is
 [doc/spec.rst](doc/spec.rst) and the port-level behaviour is in
 [doc/interface.rst](doc/interface.rst).
 
-![Top level after placement, run place_top_05](runs/layout_tfo_top_placed.png)
+![Routed top level, run top_full_01](runs/layout_tfo_top_routed.png)
 
-The picture shows the placed top level of run place_top_05 (commit 9aa3f0a):
-the west column with the top's logic and three SRAMs, the four partitions and
-the free east strip kept for the narrowed revision.
+The picture shows the routed top level of run top_full_01 (RTL of commit
+f439bb5, layout scripts of bf5705d), without its supply straps: the west
+column with the top's logic and three SRAMs, the four partitions, the
+channels with the repeater registers, the free east strip kept for the
+narrowed revision and the east column of output registers.
 
 ## Status
 
@@ -25,7 +27,9 @@ clock tree, routing and GDS at 1.0 GHz (runs part_full_01 and top_full_01).
 The partition's whole sign-off run ends in SIGNOFF PASS (part_full_03), but
 the partition misses its own utilization target, which the sign-off command
 does not judge. The top's first whole run is
-recorded in runs/top_full_01.rst. Every miss is listed in `signoff/pending`,
+recorded in runs/top_full_01.rst: it passes 27 checks and fails the slew
+limit on each partition's scan output, the levels check (it read the
+partition's earlier failing run) and the record. Every miss is listed in `signoff/pending`,
 and the outline frozen with the RTL is in section 11.6 of the specification.
 
 The following table gives the specification's targets against the measured
@@ -35,8 +39,8 @@ estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained throughput | at least 8 REs per cycle | 8.0 | bench workload (89b67d0) |
-| Latency, west to east | at most 18 cycles | 17 | bench workload (89b67d0) |
+| Sustained throughput | at least 8 REs per cycle | 8.0 | bench workload (bf5705d) |
+| Latency, west to east | at most 18 cycles | 17 | bench workload (bf5705d) |
 | Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +26.3 ps partition, +71.1 ps top by the partition's model, +17.8 ps flat | part_full_02, top_full_01 (a5b9dba) |
 | Hold at FF | slack at least 0 | +10.4 ps partition, +5.9 ps top and flat | part_full_02, top_full_01 (a5b9dba) |
 | SLVT share per level | at most 32% | 11.6% partition, 1.5% top placed | part_full_01, place_top_05 |

@@ -179,6 +179,34 @@ check-vt-top: synth-top
 	@python3 scripts/vt_share.py $(TOP_NETLIST) --level tfo_top
 
 #==============================================================================
+# Netlist simulations
+#==============================================================================
+
+# Both simulations read the routed netlists of the layout folders named here,
+# so a layout made in another folder is checked by the same command.
+CHECK_PART_LAYOUT       ?= $(PART_LAYOUT)
+CHECK_TOP_LAYOUT        ?= $(TOP_LAYOUT)
+CHECK_SIMS_PART_NETLIST ?= $(CHECK_PART_LAYOUT)/results/asap7/tfo_part/base/6_final.v
+CHECK_SIMS_TOP_NETLIST  ?= $(CHECK_TOP_LAYOUT)/results/asap7/tfo_top/base/6_final.v
+CHECK_SIMS_DIR          ?= $(BUILD)/checks_sims
+CHECK_SIMS_CHAINS        = $(CHECK_SIMS_DIR)/scan_shift/tfo_top_chains.txt
+
+.PHONY: scan-shift-top reset-sim-netlist
+
+# The top's chain file is traced again on every run from both netlists and
+# both stitches' chain files.
+scan-shift-top:
+	@python3 scripts/top_chains.py --top-netlist $(CHECK_SIMS_TOP_NETLIST) --top-chains $(CHECK_TOP_LAYOUT)/scan_chains.txt \
+	    --part-netlist $(CHECK_SIMS_PART_NETLIST) --part-chains $(CHECK_PART_LAYOUT)/scan_chains.txt \
+	    --out $(CHECK_SIMS_CHAINS)
+	@SIM_TOOL=$(SIM_TOOL) python3 scripts/scan_shift_sim.py --top tfo_top --chains $(CHECK_SIMS_CHAINS) \
+	    --netlist $(CHECK_SIMS_TOP_NETLIST) --netlist $(CHECK_SIMS_PART_NETLIST) --out $(CHECK_SIMS_DIR)/scan_shift
+
+reset-sim-netlist:
+	@SIM_TOOL=$(SIM_TOOL) python3 scripts/reset_sim.py --netlist $(CHECK_SIMS_TOP_NETLIST) --netlist $(CHECK_SIMS_PART_NETLIST) \
+	    --out $(CHECK_SIMS_DIR)/reset_sim
+
+#==============================================================================
 # Sign-off
 #==============================================================================
 

@@ -238,6 +238,98 @@ signoff-top: signoff-part
 signoff: signoff-top
 
 #==============================================================================
+# Idle power, flat timing and skew
+#==============================================================================
+
+# The routed layouts are named as the sign-off configurations name them: the
+# top's build folder, the partition's synthesis build folder and the
+# partition's layout folder. CHECK_CPUS pins every run to a CPU list.
+CHECK_TOP_BUILD   ?= $(BUILD)
+CHECK_PART_BUILD  ?= $(BUILD)
+CHECK_PART        ?= $(PART_BUILD)
+CHECKS_OUT        ?= $(BUILD)/checks_power
+CHECK_CPUS        ?=
+CHECK_THREADS     ?= 4
+CHECK_PIN          = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS),)
+
+.PHONY: idle-power flat-timing clock-skew
+
+# ---- idle power ----
+# The power check runs over the workload's loaded and idle windows at each
+# level, two runs at a time. The partition's run measures one of its copies,
+# which counts four times. The top's runs name that run as the partition's
+# report, so that they need no whole sign-off of the partition. They then
+# count the partitions at no power, which the ratio leaves out anyway.
+POWER_RUN   = $(CHECK_PIN) signoff run --only power -j 2
+POWER_PART  = $(POWER_RUN) signoff/tfo_part.toml -D build=$(CHECK_PART_BUILD) -D part=$(CHECK_PART)
+POWER_TOP   = $(POWER_RUN) signoff/tfo_top.toml -D build=$(CHECK_TOP_BUILD) -D part=$(CHECK_PART) \
+              -D part_report=$(CHECKS_OUT)/tfo_part.load/report.json
+IDLE_WINDOW = -D power_from=idle_start_ns -D power_to=idle_end_ns
+
+# $(call power_pair,LEVEL,COMMAND)
+define power_pair
+{ echo "idle power: $(1) over the loaded and idle windows"; \
+  $(2) --out $(CHECKS_OUT)/$(1).load > $(CHECKS_OUT)/$(1).load.log 2>&1 & \
+  $(2) $(IDLE_WINDOW) --out $(CHECKS_OUT)/$(1).idle > $(CHECKS_OUT)/$(1).idle.log 2>&1; idle=$$?; \
+  wait $$!; load=$$?; \
+  for window in load idle; do echo "  $(1).$$window: $$(tail -n 1 $(CHECKS_OUT)/$(1).$$window.log)"; done; \
+  [ $$load -eq 0 ] && [ $$idle -eq 0 ]; }
+endef
+
+idle-power:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	$(call power_pair,tfo_part,$(POWER_PART)) || status=1; \
+	$(call power_pair,tfo_top,$(POWER_TOP)) || status=1; \
+	python3 scripts/idle_power.py \
+	    --load $(CHECKS_OUT)/tfo_top.load --load '$(CHECKS_OUT)/tfo_part.load*4' \
+	    --idle $(CHECKS_OUT)/tfo_top.idle --idle '$(CHECKS_OUT)/tfo_part.idle*4' \
+	    > $(CHECKS_OUT)/idle_power.txt || status=1; \
+	cat $(CHECKS_OUT)/idle_power.txt; exit $$status
+
+# ---- flat timing and skew ----
+# Both levels' routed netlists and parasitics, the partition's read into each
+# of its copies, in one session per mode and corner.
+CHECK_TOP_RESULTS  = $(CHECK_TOP_BUILD)/flow_layout/tfo_top/results/asap7/tfo_top/base
+CHECK_PART_RESULTS = $(CHECK_PART)/tfo_part/results/asap7/tfo_part/base
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_TOP_SPEF     ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_PART_NETLIST ?= $(CHECK_PART_RESULTS)/6_final.v
+CHECK_PART_SPEF    ?= $(CHECK_PART_RESULTS)/6_final.spef
+CHECK_MACRO_LIBS   = $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
+CHECK_SDC_DIR     ?= flow/constraints
+SKEW_LIMIT_PS     ?= 100
+
+# $(call flat_session,SCRIPT,MODE,CORNER,LOG)
+define flat_session
+{ env FLAT_LIBS="$(if $(filter slow,$(3)),$(LAYOUT_SLOW_LIBS),$(LAYOUT_FAST_LIBS)) $(CHECK_MACRO_LIBS)" \
+      FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_SDC=$(CHECK_SDC_DIR)/tfo_top_$(2).sdc \
+      FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+      FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF=$(CHECK_PART_SPEF) \
+      FLAT_REPORT=$(CHECKS_OUT)/flat SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+      $(CHECK_PIN) $(call run_layout,$(1),$(4)); \
+  grep -h -E '^(flat_timing|clock_skew): (PASS|FAIL)' $(4) || echo "$(notdir $(1)): FAIL: no verdict in $(4)"; \
+  grep -q -E '^(flat_timing|clock_skew): PASS' $(4); }
+endef
+
+flat-timing clock-skew: THREADS = $(CHECK_THREADS)
+
+flat-timing:
+	@mkdir -p $(CHECKS_OUT)/flat
+	@status=0; \
+	for mode in func shift; do \
+	    $(call flat_session,scripts/flat_timing.tcl,$$mode,slow,$(CHECKS_OUT)/flat/timing_$${mode}_slow.log) || status=1; \
+	    $(call flat_session,scripts/flat_timing.tcl,$$mode,fast,$(CHECKS_OUT)/flat/timing_$${mode}_fast.log) || status=1; \
+	done; exit $$status
+
+clock-skew:
+	@mkdir -p $(CHECKS_OUT)/flat
+	@status=0; \
+	$(call flat_session,scripts/clock_skew.tcl,func,slow,$(CHECKS_OUT)/flat/skew_func_slow.log) || status=1; \
+	$(call flat_session,scripts/clock_skew.tcl,func,fast,$(CHECKS_OUT)/flat/skew_func_fast.log) || status=1; \
+	exit $$status
+
+#==============================================================================
 # Continuous integration
 #==============================================================================
 

@@ -16,6 +16,9 @@ patience = 2
 build       = "build"
 part        = "build/part_full"
 part_report = "build/part_full/signoff*/report.json"
+# power window, moved to the idle stretch by -D
+power_from  = "load_start_ns"
+power_to    = "load_end_ns"
 
 [files]
 synth = "$build/tfo_top/synth/tfo_top.v"
@@ -107,5 +110,5 @@ reason = "flip-flops are swapped for scan flops and stitched after the floorplan
 # Full load is the workload's sustained stretch, between the bench's
 # load_start_ns and load_end_ns. The bump pads are in tfo_top.bumps.toml.
 [power]
-from_ns = "load_start_ns"
-to_ns   = "load_end_ns"
+from_ns = "$power_from"
+to_ns   = "$power_to"

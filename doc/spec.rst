@@ -835,8 +835,10 @@ utilization must land within 3 points of 54%.
 
 The first synthesis (section 2.2) gives 27,741 cells in 3,302 µm² of standard
 cells, about 0.119 µm² per cell. The count is 7% above the planned one, but
-the area is 9% below the 3,640 µm² used here, so the partition size stands
-until the first full pass measures it.
+the area is 9% below the 3,640 µm² used here, so the partition size stood
+until the first full pass measured it. That pass measured 9.2% of growth
+from the scan netlist to the routed partition, and the floorplan now sizes
+the partition with that figure (section 11.6).
 
 11.3 Die size
 -------------
@@ -913,7 +915,8 @@ their order and spacing on the new edge.
 The RTL is frozen at commit f439bb5, the RTL of the first full pass. From
 here on an RTL change needs a reason from a report, a review or a failing
 test. The outline follows from that pass (runs part_full_01 and the top's
-first full run) and is fixed. It is listed in the following table.
+first full run) and is fixed in the floorplan script. It is listed in the
+following table, with the partition as resized in run part_full_04.
 
 ================================  ===============================
 Figure                            Value
@@ -922,17 +925,19 @@ Die, base revision                386.10 × 241.92 µm (1.60 to 1)
 Core, base revision               381.78 × 237.60 µm
 Die, narrowed revision            355.2 × 241.92 µm
 East reserve                      30.9 µm, 8% of the width
-Partition die                     130.90 × 112.86 µm
-West column                       44.3 µm
-Channels between partitions       11.99 µm
-Partition utilization, routed     49.8%
+Partition die                     126.14 × 112.86 µm
+West column                       53.8 µm
+Channels between partitions       11.99 µm (columns), 11.65 µm (rows)
+Partition utilization, routed     52.6%
 ================================  ===============================
 
-The partition of the first pass routes at 49.8%, under its target of 54%
-within 3 points, because the clock tree and repair grew its cells by 9.2%
-where section 11.2 allowed 16%. A partition sized for the measured growth,
-128.1 × 111.2 µm, routed at 52.6% in a trial (run part_trial_02). It will be
-placed inside this outline, and the spare width goes to the west column.
+The partition of the first pass (130.90 × 112.86 µm) routed at 49.8%,
+under its target of 54% within 3 points, because the clock tree and repair
+grew its cells by 9.2% where section 11.2 allowed 16%. The partition is now
+sized for the measured growth at the same height and routes at 52.6%. The
+die stays as frozen, so the partitions stand against the east reserve with
+a channel and the east column beside them, and the west column takes the
+9.5 µm that the narrower partitions leave.
 
 12 Power grid and IR drop
 =========================

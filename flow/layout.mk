@@ -81,6 +81,8 @@ endef
 # =============================================================================
 
 # ---- floorplan ----
+# The script rewrites only the files whose content changes, so the stages
+# behind it follow the outline, not the script's date.
 $(PART_LAYOUT)/floorplan/floorplan.mk: $(PART_NETLIST) $(TOP_NETLIST) $(FLOORPLAN_PY)
 	@mkdir -p $(@D)
 	@echo "floorplan: tfo_part"
@@ -89,14 +91,16 @@ $(PART_LAYOUT)/floorplan/floorplan.mk: $(PART_NETLIST) $(TOP_NETLIST) $(FLOORPLA
 	    --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(PART_MACRO_LEFS) $(TOP_MACRO_LEFS) \
 	    > $(@D)/derivation.txt || { cat $(@D)/derivation.txt; exit 1; }
 	@cat $(@D)/derivation.txt
-	@touch $@
 
 $(PART_RESULTS)/1_2_yosys.v: $(PART_NETLIST) $(PART_FUNC_SDC)
 	@mkdir -p $(@D)
 	@cp $(PART_NETLIST) $@
 	@cp $(PART_FUNC_SDC) $(@D)/1_2_yosys.sdc
 
+$(PART_LAYOUT)/floorplan/%.tcl: $(PART_LAYOUT)/floorplan/floorplan.mk ;
+
 $(PART_LAYOUT)/floorplan.done: $(PART_RESULTS)/1_2_yosys.v $(PART_LAYOUT)/floorplan/floorplan.mk \
+                               $(addprefix $(PART_LAYOUT)/floorplan/,pins.tcl macros.tcl scan.tcl) \
                                flow/tfo_part/config.mk flow/tfo_part/post_floorplan.tcl \
                                flow/pdn/tfo_part.tcl flow/scripts/scan_swap.tcl
 	@echo "layout: tfo_part floorplan, scan flops and power grid"
@@ -210,6 +214,14 @@ $(PART_LAYOUT)/power_sources.toml: $(PART_LAYOUT)/finish.done flow/scripts/power
 	    $(LAYOUT_PIN) $(call run_layout,flow/scripts/power_sources.tcl,$@.log) || { tail -n 20 $@.log; exit 1; }
 	@grep -h 'power_sources:' $@.log
 
+# The sign-off configuration includes the feed points as a committed file,
+# which this target writes again from the routed partition.
+.PHONY: part-power-sources
+part-power-sources: $(PART_LAYOUT)/power_sources.toml
+	@{ echo "# Written by make part-power-sources from the routed partition; do not edit."; \
+	    echo "[power]"; cat $<; } > signoff/tfo_part.sources.toml
+	@echo "part-power-sources: signoff/tfo_part.sources.toml"
+
 .PHONY: layout-part layout-part-full
 layout-part: $(PART_FLOORPLAN_DEF) $(PART_PLACED_DEF)
 layout-part-full: $(PART_ROUTED_DEF) $(PART_GDS) $(PART_VIEWS)/tfo_part.lef $(PART_LAYOUT)/power_sources.toml
@@ -247,7 +259,6 @@ $(TOP_LAYOUT)/floorplan/floorplan.mk: $(TOP_NETLIST) $(TOP_PART_VIEWS)/tfo_part.
 	    --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PART_VIEWS)/tfo_part.lef \
 	    > $(@D)/derivation.txt || { cat $(@D)/derivation.txt; exit 1; }
 	@cat $(@D)/derivation.txt
-	@touch $@
 
 # The partition instances carry the RTL's LANES override, which the layout's
 # netlist reader refuses on a block; the partition is built at that value.
@@ -256,7 +267,10 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC)
 	@sed -E 's/^( *tfo_part) #\([^)]*\)\) /\1 /' $(TOP_NETLIST) > $@
 	@cp $(TOP_FUNC_SDC) $(@D)/1_2_yosys.sdc
 
+$(TOP_LAYOUT)/floorplan/%.tcl: $(TOP_LAYOUT)/floorplan/floorplan.mk ;
+
 $(TOP_LAYOUT)/floorplan.done: $(TOP_RESULTS)/1_2_yosys.v $(TOP_LAYOUT)/floorplan/floorplan.mk \
+                              $(addprefix $(TOP_LAYOUT)/floorplan/,pins.tcl macros.tcl scan.tcl) \
                               flow/tfo_top/config.mk flow/tfo_top/post_floorplan.tcl \
                               flow/pdn/tfo_top.tcl flow/scripts/scan_swap.tcl $(TOP_PART_VIEWS)/tfo_part.lef \
                               $(TOP_PART_LIBS)

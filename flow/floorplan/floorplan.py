@@ -9,38 +9,40 @@ prints its figures and writes them to floorplan.json.
 
 Derivation:
 
+  outline           the die is fixed at 386.10 x 241.92 um (1.60 wide by 1
+                    high), the outline stated at RTL freeze; the narrowed
+                    revision cedes its east 8 %
   partition cells   A_p = standard-cell area of the synthesized partition
   scan              S_p = sum over flip-flops of (scan twin - flop) area
-  tree and repair   +16 %, the middle of the 8 to 24 % seen from the scan
-                    netlist to routing on this kit
+  tree and repair   +9.2 %, the growth of the routed partition over its scan
+                    netlist in the first full pass (the first floorplan took
+                    +16 %, the middle of the 8 to 24 % seen on this kit, and
+                    routed at 49.8 %)
   routed target     54 % of the core less macros and halos, so the free
-                    area is F_p = (A_p + S_p) * 1.16 / 0.54 + taps, and the
-                    first placement lands near A_p / F_p, about 42 %
-  partition core    F_p plus the macro group: three 256x128 macros in a row
-                    on the north edge, the last on the east edge, each with
-                    its pin edge to the logic on its west, across an 18 um
-                    channel between neighbours. The channels count as free
-                    area, though the first placement leaves them to later
-                    buffers.
-  top               the top's own cells sized alike at 50 % routed (its long
-                    buses need the room), in a west column beside its three
-                    SRAMs, 12 um channels, an east column for the output
-                    registers sized at 40 % (fenced, with a 256-bit bus) and
-                    a free east strip of 8 % of the die
-  outline           the partition's height is chosen so that the die is
-                    1.6 wide by 1 high
+                    area is F_p = (A_p + S_p) * 1.092 / 0.54 + taps
+  partition core    half the top's core height less the channel, and the
+                    width that F_p and the macro group need: three 256x128
+                    macros in a row on the north edge, each with its pin edge
+                    to the logic on its west, across an 18 um channel between
+                    neighbours. The channels count as free area, though the
+                    first placement leaves them to later buffers.
+  top               two rows of two partitions with 12 um channels, anchored
+                    so that the narrowed die still holds a channel and the
+                    east column east of them; an east column for the output
+                    registers sized at 40 % (fenced, with a 256-bit bus), and
+                    a free east strip of 8 % of the die. The west column beside
+                    the top's three SRAMs takes the width that is left, at
+                    least what the top's own cells need at 50 % routed.
 
 From the first synthesis of the full RTL (29,226 partition cells of
 3,878 um2 with 3,320 flip-flops, 21,164 top cells of 3,251 um2 with 6,357):
 
-  partition         S_p = 242 um2, (3,878 + 242) * 1.16 / 0.54 = 8,850 um2,
-                    with taps F_p = 9,021 um2; plus the macro group
-                    (3 * 16.72 + 2 * 18 + 2) x (84 + 2) um; core 128.7 x
-                    110.7 um, die 130.9 x 112.9 um, first placement 43 %
+  partition         S_p = 242 um2, (3,878 + 242) * 1.092 / 0.54 = 8,332 um2,
+                    with taps about 8,500 um2; core 110.70 um high, die
+                    112.86 um high
   top               (3,251 + 463) * 1.16 / 0.50 = 8,617 um2 of own cells,
                     most of which the 12 um channels hold, so the column is
-                    set by its widest SRAM (33.25 um) to 44.3 um; die 386.1
-                    x 241.9 um (1.60), narrowed die 355.2 um wide
+                    set by its widest SRAM (33.25 um) to 44.3 um at least
 """
 import argparse
 import json
@@ -61,7 +63,8 @@ TOP_ROUTED_UTIL    = 0.50
 EAST_ROUTED_UTIL   = 0.40
 EAST_MIN_WIDTH     = 8.64
 TREE_REPAIR_GROWTH = 0.16
-DIE_ASPECT         = 1.6
+PART_GROWTH        = 0.092
+TOP_DIE            = (386.10, 241.92)
 EAST_STRIP         = 0.08
 CHANNEL            = 12.0
 TAP_DISTANCE       = 25.0
@@ -222,7 +225,7 @@ def partition_shape(figures, library, core_height):
     group_height = macro.height + PART_HALO
 
     # channel rows count in full, as the utilization's definition has it
-    grown = (figures["cell_area"] + figures["scan_area"]) * (1 + TREE_REPAIR_GROWTH)
+    grown = (figures["cell_area"] + figures["scan_area"]) * (1 + PART_GROWTH)
     free = grown / PART_ROUTED_UTIL
     channel_rows = 2 * (MACRO_CHANNEL - 2 * PART_HALO) * macro.height * CHANNEL_DENSITY
     free_with_taps = free
@@ -272,23 +275,12 @@ def top_shape(top_figures, library, part_width, part_height, east_area):
     }
 
 
-def derive(part_figures, top_figures, library, east_area):
-    """Partition core height for which the die comes out 1.6 wide by 1 high."""
-    macro = library.macros[part_figures["macros"][0].cell]
-    low = macro.height + PART_HALO + MIN_LOGIC_WIDTH
-    high = 600.0
-    for _ in range(60):
-        core_height = (low + high) / 2
-        core_width, _ = partition_shape(part_figures, library, core_height)
-        part_width = core_width + 2 * PART_MARGIN
-        part_height = core_height + 2 * PART_MARGIN
-        top = top_shape(top_figures, library, part_width, part_height, east_area)
-        aspect = top["die_width"] / top["die_height"]
-        if aspect > DIE_ASPECT:
-            low = core_height
-        else:
-            high = core_height
-    return core_height
+def partition_core_height(site):
+    """Partition core height for two rows in the fixed die, with a channel of
+    at most CHANNEL between them."""
+    top_core = snap(TOP_DIE[1] - 2 * TOP_MARGIN, site.height, "down")
+    part_height = (top_core - CHANNEL) / 2
+    return snap(part_height - 2 * PART_MARGIN, site.height * 2, "up")
 
 
 # -----------------------------------------------------------------------------
@@ -357,9 +349,8 @@ def floorplan_partition(args, library):
     figures = cell_figures(module, library)
 
     top_figures, east_area = top_inputs(args, library)
-    core_height = derive(figures, top_figures, library, east_area)
     site = library.sites[args.site]
-    core_height = snap(core_height, site.height * 2, "up")
+    core_height = partition_core_height(site)
     core_width, shape = partition_shape(figures, library, core_height)
     core_width = snap(core_width, site.width * 4, "up")
     die_width = round(core_width + 2 * PART_MARGIN, 4)
@@ -506,26 +497,31 @@ def floorplan_top(args, library):
     blocks = sorted((m for m in figures["macros"] if m.cell == args.block), key=lambda m: m.name)
     if len(blocks) != 4:
         raise SystemExit(f"floorplan: the top has {len(blocks)} partitions, the floorplan places four")
-    core_height = snap(2 * part_lef.height + CHANNEL, site.height, "down")
-    die_height = snap(core_height + 2 * TOP_MARGIN, 0.054, "up")
+    die_width, die_height = TOP_DIE
+    core_height = snap(die_height - 2 * TOP_MARGIN, site.height, "down")
+    if 2 * part_lef.height + PLACE_SLACK > core_height:
+        raise SystemExit(f"floorplan: two partitions of {part_lef.height} um do not fit the core's {core_height} um")
     core_bottom = TOP_MARGIN
     core_top = round(TOP_MARGIN + core_height, 4)
-    column_right = snap(TOP_MARGIN + shape["column_width"], site.width, "up")
-    west_x = snap(column_right + CHANNEL, site.width, "down")
-    east_x = snap(west_x + part_lef.width + CHANNEL, site.width, "down")
+    core = (TOP_MARGIN, core_bottom, snap(die_width - TOP_MARGIN, site.width, "down"), core_top)
+    narrowed_edge = snap(die_width * (1 - EAST_STRIP), site.width, "down")
+
+    # the narrowed die must still hold a channel and the east column east of
+    # the partitions, so they are anchored there and the west column takes
+    # the rest of the width
+    partition_limit = narrowed_edge - TOP_MARGIN - shape["east_width"] - CHANNEL - PLACE_SLACK
+    east_x = snap(partition_limit - part_lef.width, site.width, "down")
+    west_x = snap(east_x - CHANNEL - part_lef.width, site.width, "up")
+    column_right = snap(west_x - CHANNEL, site.width, "up")
+    if column_right - TOP_MARGIN < shape["column_width"] - 1e-6:
+        raise SystemExit(f"floorplan: the west column is {column_right - TOP_MARGIN:.2f} um wide, "
+                         f"its cells and SRAMs need {shape['column_width']:.2f} um")
     south_y = core_bottom
     north_y = snap(core_top - part_lef.height - PLACE_SLACK, 0.048, "down")
     slots = [(west_x, north_y, "R0", "NW"), (east_x, north_y, "R0", "NE"),
              (west_x, south_y, "MX", "SW"), (east_x, south_y, "MX", "SE")]
     partitions = [(block.name, *slot) for block, slot in zip(blocks, slots)]
     partition_east = east_x + part_lef.width
-
-    # outline: the narrowed die ends one channel and the east column past the
-    # partitions, and the base die is wider by the strip
-    narrowed_need = partition_east + CHANNEL + shape["east_width"] + TOP_MARGIN
-    die_width = snap((narrowed_need + PLACE_SLACK) / (1 - EAST_STRIP), 0.054, "up")
-    narrowed_edge = snap(die_width * (1 - EAST_STRIP), site.width, "down")
-    core = (TOP_MARGIN, core_bottom, snap(die_width - TOP_MARGIN, site.width, "down"), core_top)
 
     # SRAMs: stacked on the west edge from the north corner, pins facing the column
     srams = sorted((m for m in figures["macros"] if m.cell != args.block), key=lambda m: m.name)
@@ -628,7 +624,7 @@ def floorplan_top(args, library):
         "macros": [{"name": n, "x": x, "y": y, "orient": o, "faces": "logic", "width": w, "height": h,
                     "pin_edge": e} for n, x, y, o, w, h, e in sram_places],
         "channel_um": CHANNEL,
-        "column_width_um": shape["column_width"],
+        "column_width_um": round(column_right - TOP_MARGIN, 4),
         "east_column": list(east_column),
         "east_prefixes": find_instances(args.rtl, args.top_name, (args.east_module,)),
         "narrowed_edge_um": narrowed_edge,

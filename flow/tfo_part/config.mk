@@ -70,6 +70,11 @@ export POST_CTS_TCL                  = $(FLOW_DIR)/tfo_part/post_cts.tcl
 export SETUP_SLACK_MARGIN            = 0
 export HOLD_SLACK_MARGIN             = 5
 
+# Repairs aim 10 % inside the slew and capacitance limits, because detailed
+# routing lengthens some nets past what global routing estimated.
+export SLEW_MARGIN                   = 10
+export CAP_MARGIN                    = 10
+
 # The stock flow drops its own margins before detailed routing, so the
 # repair there reads them under these names.
 export ROUTED_SETUP_MARGIN           = $(SETUP_SLACK_MARGIN)

@@ -14,7 +14,9 @@ set_propagated_clock [all_clocks]
 # repairs buffer that wire through inverters that the flop's logic shares,
 # which left the functional-mode path to the pin 42 ps short at global
 # routing. Each pin gets a buffer of its own beside the last flop instead,
-# and the cells that served only the pin go.
+# and the cells that served only the pin go. A second buffer stands at the
+# pin, because the top saw 0.417 ns of slew on scan_out[3] where the first
+# drove 41 fF of wire inside the partition and the top's load behind it.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set chains [open $::env(SCAN_REPORT)]
@@ -33,12 +35,24 @@ foreach line [split [read $chains] "\n"] {
     $port disconnect
 
     set buffer [odb::dbInst_create $block $buffer_master "${chain}_scan_out_buffer"]
-    set net [odb::dbNet_create $block "${chain}_scan_out"]
+    set net [odb::dbNet_create $block "${chain}_scan_out_wire"]
     [$buffer findITerm A] connect [[$flop findITerm QN] getNet]
     [$buffer findITerm Y] connect $net
-    $port connect $net
     $buffer setLocation {*}[$flop getLocation]
     $buffer setPlacementStatus PLACED
+
+    set pin_buffer [odb::dbInst_create $block $buffer_master "${chain}_scan_out_pin_buffer"]
+    set pin_net [odb::dbNet_create $block "${chain}_scan_out"]
+    [$pin_buffer findITerm A] connect $net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $port connect $pin_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set pin_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set pin_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $pin_buffer setLocation $pin_x $pin_y
+    $pin_buffer setPlacementStatus PLACED
+    $pin_buffer setDoNotTouch 1
 
     # cells left without a load
     set nets [list $old_net]
@@ -62,7 +76,7 @@ foreach line [split [read $chains] "\n"] {
         odb::dbNet_destroy $next
         incr removed
     }
-    utl::info FLW 22 "post_cts: $scan_out driven by ${chain}_scan_out_buffer beside $last, $removed cells removed."
+    utl::info FLW 22 "post_cts: $scan_out driven by ${chain}_scan_out_pin_buffer at the pin and ${chain}_scan_out_buffer beside $last, $removed cells removed."
 }
 close $chains
 detailed_placement

@@ -99,3 +99,63 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ---- port buffers ----
+# The repairs remove buffers that gain no time, port buffers among them: in
+# one run rst_tim_n lost its own, and its two synchronizer flops then met the
+# port directly. Each data port that meets logic gets a buffer beside its pin
+# again, held against later repairs.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [string match *clk [$bterm getName]]} {
+        continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set buffer [expr {[regexp {^(BUF|HB)} [$master getName]]}]
+        if {$input ? !$buffer : (!$buffer || [$iterm isInputSignal])} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+
+    # the port keeps its net, which carries the port's name in the netlist
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set port_buffer [odb::dbInst_create $block $port_master "port_buffer_$name"]
+    set inner_net [odb::dbNet_create $block "port_inner_$name"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
+    if {$input} {
+        [$port_buffer findITerm A] connect $net
+        [$port_buffer findITerm Y] connect $inner_net
+    } else {
+        [$port_buffer findITerm A] connect $inner_net
+        [$port_buffer findITerm Y] connect $net
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+    $port_buffer setDoNotTouch 1
+    incr restored
+    puts "post_cts: [$bterm getName] meets logic, port_buffer_$name placed beside its pin"
+}
+puts "post_cts: $restored port buffers restored"
+if {$restored} {
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}

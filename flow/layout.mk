@@ -336,6 +336,62 @@ $(TOP_FINAL_DEF): $(TOP_LAYOUT)/finish.done flow/scripts/write_def.tcl
 .PHONY: layout-top-full
 layout-top-full: $(TOP_FINAL_DEF)
 
+# ---- views of the top ----
+# As for the partition, one session per corner, with each corner's models of
+# the partitions and SRAMs. The abstract blocks M1 to M8 and leaves the M9
+# supply straps open for the bumps.
+TOP_VIEWS          =  $(LAYOUT_BUILD)/views
+TOP_SRAM_LIBS      =  $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(TOP_VIEWS)/tfo_top.lef: $(TOP_LAYOUT)/finish.done flow/scripts/write_views.tcl $(TOP_FUNC_SDC)
+	@mkdir -p $(@D)
+	@echo "views: tfo_top abstract and timing models from 6_final"
+	@grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' $(TOP_FUNC_SDC) > $(@D)/tfo_top_views.sdc
+	@for corner in slow typical fast; do \
+	    case $$corner in \
+	        slow) libs="$(LAYOUT_SLOW_LIBS)";; \
+	        typical) libs="$(LAYOUT_TYPICAL_LIBS)";; \
+	        fast) libs="$(LAYOUT_FAST_LIBS)";; \
+	    esac; \
+	    env LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	        VIEW_SDC=$(@D)/tfo_top_views.sdc VIEW_CORNER=$$corner VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        VIEW_LIBS="$$libs $(TOP_SRAM_LIBS) $(abspath $(TOP_PART_VIEWS))/tfo_part_$$corner.lib" \
+	        VIEW_TOP_LAYER=M9 VIEW_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	        $(LAYOUT_PIN) $(call run_layout,flow/scripts/write_views.tcl,$(@D)/views_$$corner.log) \
+	        || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+# ---- hand-off ----
+# Each level's hand-off folder holds what integration takes: GDS, abstract,
+# timing models per corner, routed netlist, parasitics and both modes'
+# constraints. The top's folder also holds the partition's netlist and
+# parasitics, which its netlist instantiates four times.
+HANDOFF            ?= $(LAYOUT_BUILD)/handoff
+HANDOFF_CORNERS    =  slow typical fast
+TOP_PART_RESULTS   ?= $(TOP_PART_VIEWS)/../tfo_part/results/asap7/tfo_part/base
+
+.PHONY: handoff-part handoff-top
+handoff-part: $(PART_GDS) $(PART_VIEWS)/tfo_part.lef
+	@rm -rf $(HANDOFF)/tfo_part
+	@mkdir -p $(HANDOFF)/tfo_part
+	@cp $(PART_GDS) $(PART_VIEWS)/tfo_part.lef $(HANDOFF_CORNERS:%=$(PART_VIEWS)/tfo_part_%.lib) $(HANDOFF)/tfo_part/
+	@cp $(PART_RESULTS)/6_final.v $(HANDOFF)/tfo_part/tfo_part.v
+	@cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/tfo_part/tfo_part.spef
+	@cp $(PART_SDCS) $(HANDOFF)/tfo_part/
+	@echo "hand-off: tfo_part in $(HANDOFF)/tfo_part"; ls $(HANDOFF)/tfo_part
+
+handoff-top: $(TOP_FINAL_DEF) $(TOP_VIEWS)/tfo_top.lef
+	@rm -rf $(HANDOFF)/tfo_top
+	@mkdir -p $(HANDOFF)/tfo_top
+	@cp $(TOP_FINAL_GDS) $(HANDOFF)/tfo_top/tfo_top.gds
+	@cp $(TOP_VIEWS)/tfo_top.lef $(HANDOFF_CORNERS:%=$(TOP_VIEWS)/tfo_top_%.lib) $(HANDOFF)/tfo_top/
+	@cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tfo_top/tfo_top.v
+	@cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tfo_top/tfo_top.spef
+	@cp $(TOP_PART_RESULTS)/6_final.v $(HANDOFF)/tfo_top/tfo_part.v
+	@cp $(TOP_PART_RESULTS)/6_final.spef $(HANDOFF)/tfo_top/tfo_part.spef
+	@cp $(TOP_SDCS) $(HANDOFF)/tfo_top/
+	@echo "hand-off: tfo_top in $(HANDOFF)/tfo_top"; ls $(HANDOFF)/tfo_top
+
 # =============================================================================
 # Placed timing and pictures
 # =============================================================================

@@ -70,9 +70,8 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        standard cells, under the 3,640 µm² assumed.
      - Floorplan check of the routed partition, 54% within 3 points, in the
        first full pass.
-     - still open: the routed partition reaches 49.8% (part_full_01); a
-       partition sized for the measured growth reaches 52.6% in a trial
-       (part_trial_02)
+     - pass: the partition sized for the measured growth of 9.2% routes at
+       52.6% (part_full_04); the first pass reached 49.8% (part_full_01)
    * - DR-4
      - A partition abstract with M6 straps blocks M1 to M6, and M7 runs
        north-south, so 716 east-west nets (four 128-bit readouts and the NE

@@ -81,6 +81,12 @@ PIN_LENGTH         = 0.24
 PIN_WIDTH          = 0.024
 
 PART_LAYERS        = ("M1", "M5")
+
+# M5 supply straps of the partition grid (flow/pdn/tfo_part.tcl): VSS and VDD
+# alternate every 2.16 um from the die's origin, 0.12 um wide
+STRAP_STEP         = 2.16
+STRAP_HALF         = 0.06
+STRAP_CLEARANCE    = 0.1
 TOP_LAYERS         = ("M1", "M7")
 
 SCAN_FANOUT        = 16
@@ -275,6 +281,18 @@ def top_shape(top_figures, library, part_width, part_height, east_area):
     }
 
 
+def clear_of_straps(x, width):
+    """True where no edge of a macro at x, or of its halo, lies under or
+    beside an M5 supply strap. An M4 supply pin that ends under a strap
+    leaves a sliver of overlap that takes no via (PDN-0110), and rails cut
+    by the halo under a strap lose their via stacks (PDN-0195)."""
+    for edge in (x - PART_HALO, x, x + width, x + width + PART_HALO):
+        nearest = round(edge / STRAP_STEP) * STRAP_STEP
+        if abs(edge - nearest) < STRAP_HALF + STRAP_CLEARANCE:
+            return False
+    return True
+
+
 def partition_core_height(site):
     """Partition core height for two rows in the fixed die, with a channel of
     at most CHANNEL between them."""
@@ -372,6 +390,8 @@ def floorplan_partition(args, library):
     x = core_right
     for index, instance in enumerate(reversed(instances)):
         x = snap(x - master.width, site.width, "down")
+        while not clear_of_straps(x, master.width):
+            x = round(x - site.width, 4)
         faces = "logic" if index == len(instances) - 1 else "channel"
         placements.append((instance.name, x, macro_y, facing_west, faces))
         x -= MACRO_CHANNEL

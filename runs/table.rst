@@ -30,6 +30,8 @@ part_full_02      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4
 part_full_03      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
 part_trial_02     tfo_part   a5b9dba (4)  sign-off     +24.2     0         +10.0     0           0      4,485       52.6 %
 top_full_01       tfo_top    9aa3f0a      GDS          +71.1 (5) 0         +5.9      0           0      5,495       27.8 %
+part_full_04      tfo_part   f439bb5      sign-off     +27.7     0         +10.4     0           0      4,472       52.6 %
+top_full_02       tfo_top    f439bb5      sign-off     +58.0 (5) 0         +7.6      0           0      5,360       24.4 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -59,3 +61,10 @@ part_full_02 is the whole sign-off of part_full_01's layout made again with
 failed only on its own pending row, since removed. Its figures are in
 runs/signoff.csv. part_full_03 is the next whole run on the same layout,
 which ended in SIGNOFF PASS.
+
+From part_full_04 on, each run of either level is a layout to GDS and its
+whole sign-off run with ``--record``, and the layout scripts are committed
+before the run. part_full_04 and top_full_02 both ended in SIGNOFF PASS;
+top_full_02's flat timing read +8.9 ps setup and +4.6 ps hold
+(runs/checks_02.rst). Both were then built again with the macro placement
+that keeps the partition's supply vias (part_full_05, top_full_03).

@@ -26,6 +26,8 @@ help:
 	@echo "Stages:    libs synth-part synth-top floorplan-part floorplan-top place-part place-top"
 	@echo "Checks:    eq-part eq-top check-part early-part early-top check-vt-part check-vt-top"
 	@echo "Sign-off:  bench-part bench-top signoff-part signoff-top signoff"
+	@echo "Layout:    layout-part-full layout-top-full part-power-sources handoff-part handoff-top"
+	@echo "Own:       flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist"
 	@echo "CI:        ci"
 	@echo "Options:   BUILD=$(BUILD) THREADS=$(THREADS)"
 

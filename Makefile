@@ -231,11 +231,14 @@ early-part: place-part
 early-top: synth-top
 	$(SIGNOFF) signoff/tfo_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/tfo_top.early
 
+# The whole runs read the layouts that the layout include builds, and the
+# top names the partition's whole run for its levels check.
 signoff-part:
-	$(SIGNOFF) signoff/tfo_part.toml --out $(BUILD)/signoff/tfo_part
+	$(SIGNOFF) -D part=$(PART_BUILD) signoff/tfo_part.toml --out $(BUILD)/signoff/tfo_part
 
 signoff-top: signoff-part
-	$(SIGNOFF) signoff/tfo_top.toml --out $(BUILD)/signoff/tfo_top
+	$(SIGNOFF) -D part=$(PART_BUILD) -D part_report=$(BUILD)/signoff/tfo_part/report.json \
+	    signoff/tfo_top.toml --out $(BUILD)/signoff/tfo_top
 
 signoff: signoff-top
 

@@ -71,7 +71,7 @@ Hornworm-TFO specification and Hornworm-TFO interface.
      - Floorplan check of the routed partition, 54% within 3 points, in the
        first full pass.
      - pass: the partition sized for the measured growth of 9.2% routes at
-       52.6% (part_full_04); the first pass reached 49.8% (part_full_01)
+       52.3% (part_full_05); the first pass reached 49.8% (part_full_01)
    * - DR-4
      - A partition abstract with M6 straps blocks M1 to M6, and M7 runs
        north-south, so 716 east-west nets (four 128-bit readouts and the NE

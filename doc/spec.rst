@@ -916,7 +916,8 @@ The RTL is frozen at commit f439bb5, the RTL of the first full pass. From
 here on an RTL change needs a reason from a report, a review or a failing
 test. The outline follows from that pass (runs part_full_01 and the top's
 first full run) and is fixed in the floorplan script. It is listed in the
-following table, with the partition as resized in run part_full_04.
+following table, with the partition as resized in runs part_full_04 and
+part_full_05.
 
 ================================  ===============================
 Figure                            Value
@@ -928,13 +929,13 @@ East reserve                      30.9 µm, 8% of the width
 Partition die                     126.14 × 112.86 µm
 West column                       53.8 µm
 Channels between partitions       11.99 µm (columns), 11.65 µm (rows)
-Partition utilization, routed     52.6%
+Partition utilization, routed     52.3%
 ================================  ===============================
 
 The partition of the first pass (130.90 × 112.86 µm) routed at 49.8%,
 under its target of 54% within 3 points, because the clock tree and repair
 grew its cells by 9.2% where section 11.2 allowed 16%. The partition is now
-sized for the measured growth at the same height and routes at 52.6%. The
+sized for the measured growth at the same height and routes at 52.3%. The
 die stays as frozen, so the partitions stand against the east reserve with
 a channel and the east column beside them, and the west column takes the
 9.5 µm that the narrower partitions leave.

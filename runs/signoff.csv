@@ -23,16 +23,16 @@ tfo_top,bench_latency_cycles,17
 tfo_top,bench_load_end_ns,19961
 tfo_top,bench_load_start_ns,11898
 tfo_top,bench_sustained_re_per_cycle,8
-tfo_top,cell_area_um2,5132.68
+tfo_top,cell_area_um2,5164.09
 tfo_top,core_area_um2,90710.9
 tfo_top,die_area_um2,93405.3
 tfo_top,excepted_endpoints,24
 tfo_top,exceptions,10
-tfo_top,hold_slack_ns,0.007604
+tfo_top,hold_slack_ns,0.007002
 tfo_top,max_delays_ns,1
 tfo_top,period_ns,1
-tfo_top,power_mw,164.126
-tfo_top,setup_slack_ns,0.058022
+tfo_top,power_mw,163.827
+tfo_top,setup_slack_ns,0.081132
 tfo_top,synth_cells,21164
 tfo_top,timed_endpoints,34557
-tfo_top,wire_length_um,387882
+tfo_top,wire_length_um,388595

@@ -32,6 +32,8 @@ part_trial_02     tfo_part   a5b9dba (4)  sign-off     +24.2     0         +10.0
 top_full_01       tfo_top    9aa3f0a      GDS          +71.1 (5) 0         +5.9      0           0      5,495       27.8 %
 part_full_04      tfo_part   f439bb5      sign-off     +27.7     0         +10.4     0           0      4,472       52.6 %
 top_full_02       tfo_top    f439bb5      sign-off     +58.0 (5) 0         +7.6      0           0      5,360       24.4 %
+part_full_05      tfo_part   f439bb5      sign-off     +27.9     0         +8.6      0           0      4,447       52.3 %
+top_full_03       tfo_top    f439bb5      sign-off     +81.1 (5) 0         +7.0      0           0      5,391       24.5 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -63,8 +65,10 @@ runs/signoff.csv. part_full_03 is the next whole run on the same layout,
 which ended in SIGNOFF PASS.
 
 From part_full_04 on, each run of either level is a layout to GDS and its
-whole sign-off run with ``--record``, and the layout scripts are committed
-before the run. part_full_04 and top_full_02 both ended in SIGNOFF PASS;
+whole sign-off run with ``--record``, and its layout scripts are those of
+the commit that its record names. part_full_04 and top_full_02 both ended in SIGNOFF PASS;
 top_full_02's flat timing read +8.9 ps setup and +4.6 ps hold
 (runs/checks_02.rst). Both were then built again with the macro placement
-that keeps the partition's supply vias (part_full_05, top_full_03).
+that keeps the partition's supply vias (part_full_05, top_full_03), and
+both of those ended in SIGNOFF PASS too; top_full_03's flat timing read
++20.7 ps setup and +4.8 ps hold (runs/checks_03.rst).

@@ -11,47 +11,46 @@ hardened partitions and 15 SRAM macros. The specification is
 [doc/spec.rst](doc/spec.rst) and the port-level behaviour is in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top level, run top_full_01](runs/layout_tfo_top_routed.png)
+![Routed top level, run top_full_03](runs/layout_tfo_top_routed.png)
 
-The picture shows the routed top level of run top_full_01 (RTL of commit
-f439bb5, layout scripts of bf5705d), without its supply straps: the west
+The picture shows the routed top level of run top_full_03 (RTL of commit
+f439bb5, layout scripts of da1dbfd), without its supply straps: the west
 column with the top's logic and three SRAMs, the four partitions, the
 channels with the repeater registers, the free east strip kept for the
 narrowed revision and the east column of output registers.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit f439bb5 and
-passes all twelve bench runs. Both levels have been taken through scan,
-clock tree, routing and GDS at 1.0 GHz (runs part_full_01 and top_full_01).
-The partition's whole sign-off run ends in SIGNOFF PASS (part_full_03), but
-the partition misses its own utilization target, which the sign-off command
-does not judge. The top's first whole run is
-recorded in runs/top_full_01.rst: it passes 27 checks and fails the slew
-limit on each partition's scan output, the levels check (it read the
-partition's earlier failing run) and the record. Every miss is listed in `signoff/pending`,
-and the outline frozen with the RTL is in section 11.6 of the specification.
+The RTL is frozen at commit f439bb5 and passes all twelve bench runs. Both
+levels are routed to GDS at 1.0 GHz, and each level's whole sign-off run
+ends in SIGNOFF PASS: the partition in part_full_05 and the top, with the
+partition's views and GDS in its four places, in top_full_03. The outline
+frozen with the RTL is in section 11.6 of the specification. The narrowed
+revision is not built yet and stays in `signoff/pending`.
 
 The following table gives the specification's targets against the measured
-results, with the run and commit that produced each figure. The partition's
-timing views are typical-only for its SRAMs, so figures through them are
-estimates.
+results, with the run and commit that produced each figure. Timing views of
+the SRAMs are typical-only, so figures through them are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained throughput | at least 8 REs per cycle | 8.0 | bench workload (bf5705d) |
-| Latency, west to east | at most 18 cycles | 17 | bench workload (bf5705d) |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +26.3 ps partition, +71.1 ps top by the partition's model, +17.8 ps flat | part_full_02, top_full_01 (a5b9dba) |
-| Hold at FF | slack at least 0 | +10.4 ps partition, +5.9 ps top and flat | part_full_02, top_full_01 (a5b9dba) |
-| SLVT share per level | at most 32% | 11.6% partition, 1.5% top placed | part_full_01, place_top_05 |
-| core_clk skew across the hierarchy | at most 100 ps | 61.2 ps at SS, 46.7 ps at FF (flat) | top_full_01 |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Partition utilization, routed | 54% within 3 points | 49.8% (miss); 52.6% in a trial | part_full_01, part_trial_02 |
-| Channels between partitions | at most 12 um | 11.99 um | top_full_01 |
-| Static IR drop | at most 3% per rail | 2.07% top plus 0.32% partition | top_full_01, part_full_01 |
-| Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | top_full_01 |
+| Sustained throughput | at least 8 REs per cycle | 8.0 | part_full_05, top_full_03 (da1dbfd) |
+| Latency, west to east | at most 18 cycles | 17 | part_full_05, top_full_03 (da1dbfd) |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +27.9 ps partition, +81.1 ps top by the partition's model, +20.7 ps flat | part_full_05, top_full_03, checks_03 (da1dbfd) |
+| Hold at FF | slack at least 0 | +8.6 ps partition, +7.0 ps top, +4.8 ps flat | part_full_05, top_full_03, checks_03 (da1dbfd) |
+| SLVT share per level | at most 32% | 14.0% partition, 3.3% top (routed) | checks_03 (da1dbfd) |
+| core_clk skew across the hierarchy | at most 100 ps | 55.7 ps at SS, 38.9 ps at FF (flat) | checks_03 (da1dbfd) |
+| Idle standard-cell power | at most 15% of full load | 6.95% (estimate, typical-only SRAM views) | checks_03 (da1dbfd) |
+| Partition utilization, routed | 54% within 3 points | 52.3% | part_full_05 (da1dbfd) |
+| Channels between partitions | at most 12 um | 11.99 um | checks_03 (da1dbfd) |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.20% top plus 0.38% partition | top_full_03, part_full_05 (da1dbfd) |
+| Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | top_full_03 (da1dbfd) |
 | Cells, first synthesis | 26,000 partition, 16,000 top | 29,229 partition, 21,171 top | make synth-part, synth-top (ff72338) |
-| Narrowed revision and pin comparison | both revisions signed off | not built yet | |
+| Narrowed revision and pin comparison | both revisions signed off | not built yet; base pin file in runs/pins | |
+
+Every layout run and sign-off run is listed in [runs/table.rst](runs/table.rst),
+each with a record of its own, and the project's own checks on the final
+layouts are in [runs/checks_03.rst](runs/checks_03.rst).
 
 ## Running
 
@@ -66,6 +65,13 @@ equivalence proofs of the placed partition and the synthesized top against
 the RTL, and the early sign-off runs of both levels. It ends with a line
 `N passed, N failed`. Other targets are listed by `make help`. The build
 folder is `build/`.
+
+The layouts, the whole sign-off runs and the project's own checks run with
+`make layout-part-full layout-top-full signoff`, then `make flat-timing
+clock-skew idle-power scan-shift-top reset-sim-netlist`; the run records
+give the exact commands and build folders. `make handoff-part handoff-top`
+collects each level's GDS, abstract, timing models per corner, routed
+netlist, parasitics and constraints for integration.
 
 The bench alone runs with the sign-off command (`make bench-top`). The
 reference model writes the bench's vectors with `python3 model/gen_cases.py`

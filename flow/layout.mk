@@ -231,11 +231,11 @@ layout-part-full: $(PART_ROUTED_DEF) $(PART_GDS) $(PART_VIEWS)/tfo_part.lef $(PA
 # =============================================================================
 
 # The top takes the partition's abstract, timing models and GDS from
-# TOP_PART_VIEWS and TOP_PART_GDS. By default these are the placed
-# partition's views of this build, which have no GDS; a top run on a routed
-# partition names that partition's views and GDS.
+# TOP_PART_VIEWS and TOP_PART_GDS. By default these are the routed
+# partition's views and GDS of this build; with PART_VIEW_STAGE=3_place
+# they are the placed partition's views, which have no GDS.
 TOP_PART_VIEWS     ?= $(PART_VIEWS)
-TOP_PART_GDS       ?=
+TOP_PART_GDS       ?= $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PART_GDS))
 TOP_PART_TIMING    =  $(TOP_LAYOUT)/part_timing
 TOP_PART_LIBS      =  $(TOP_PART_TIMING)/tfo_part_slow.lib $(TOP_PART_TIMING)/tfo_part_fast.lib
 TOP_PART_SETTINGS  =  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) PART_TIMING=$(abspath $(TOP_PART_TIMING)) \

@@ -60,6 +60,15 @@ Utilization was read from the routed DEF by scripts/check_floorplan.py
 (``pass  utilization  52.3 % of the rows``) and agrees with
 flow/scripts/report_placed.tcl on the final database.
 
+A second whole run on the same layout without ``--record`` (part_full_06,
+at commit 3a29763) ended in SIGNOFF PASS with the same figures, and its
+record check compared them with the rows that this run wrote::
+
+    signoff run signoff/tfo_part.toml -D build=build/part_v3/synth -D part=build/part_v3 \
+        --out build/part_v3/signoff_plain -j 4
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tfo_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 2 Not checked
 -------------
 

@@ -34,6 +34,7 @@ part_full_04      tfo_part   f439bb5      sign-off     +27.7     0         +10.4
 top_full_02       tfo_top    f439bb5      sign-off     +58.0 (5) 0         +7.6      0           0      5,360       24.4 %
 part_full_05      tfo_part   f439bb5      sign-off     +27.9     0         +8.6      0           0      4,447       52.3 %
 top_full_03       tfo_top    f439bb5      sign-off     +81.1 (5) 0         +7.0      0           0      5,391       24.5 %
+part_full_06      tfo_part   f439bb5      sign-off     +27.9     0         +8.6      0           0      4,447       52.3 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -71,4 +72,7 @@ top_full_02's flat timing read +8.9 ps setup and +4.6 ps hold
 (runs/checks_02.rst). Both were then built again with the macro placement
 that keeps the partition's supply vias (part_full_05, top_full_03), and
 both of those ended in SIGNOFF PASS too; top_full_03's flat timing read
-+20.7 ps setup and +4.8 ps hold (runs/checks_03.rst).
++20.7 ps setup and +4.8 ps hold (runs/checks_03.rst). part_full_06 is a
+whole run on part_full_05's layout without ``--record``, at commit 3a29763:
+it ended in SIGNOFF PASS with the record check passed against the rows that
+part_full_05 wrote (see runs/part_full_05.rst).

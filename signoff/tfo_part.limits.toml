@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# Partition outline fixed at RTL freeze: 126.14 x 112.86 um, sized for 54% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14240

@@ -93,3 +93,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze: 386.10 x 241.92 um, 1.60 wide by 1 high
+[[goal]]
+figure = "die_area_um2"
+max = 93410

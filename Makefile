@@ -134,6 +134,8 @@ TOP_SYNTH_DONE  = $(TOP_SYNTH_DIR)/run/done
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/narrow.mk
+-include flow/handoff.mk
 
 synth-part: $(PART_NETLIST)
 synth-top: $(TOP_NETLIST)

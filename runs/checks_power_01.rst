@@ -114,15 +114,15 @@ in the functional mode at SS and at FF. The command was::
 
 Both sessions took 23 s. The arrivals at SS are given in the following table.
 
-============  =========  ========  ========  ========
-Level         Registers  Min (ps)  Mean (ps) Max (ps)
-============  =========  ========  ========  ========
-top           6,356      428.6     439.5     451.7
-u_part_0      3,320      468.4     477.1     492.7
-u_part_1      3,320      466.1     474.9     490.4
-u_part_2      3,320      464.4     473.1     488.7
-u_part_3      3,320      470.3     479.0     494.6
-============  =========  ========  ========  ========
+============  =========  ========  =========  ========
+Level         Registers  Min (ps)  Mean (ps)  Max (ps)
+============  =========  ========  =========  ========
+top           6,356      428.6     439.5      451.7
+u_part_0      3,320      468.4     477.1      492.7
+u_part_1      3,320      466.1     474.9      490.4
+u_part_2      3,320      464.4     473.1      488.7
+u_part_3      3,320      470.3     479.0      494.6
+============  =========  ========  =========  ========
 
 ::
 
@@ -161,8 +161,9 @@ build/checks_power/bad. Each failed as follows:
 - ``make flat-timing CHECK_PART_SPEF=part_half.spef``, the partition's SPEF
   cut after half of its nets: ``flat_timing: FAIL: 71048 drivers have no
   parasitics`` in all four sessions. The same file failed ``clock-skew``
-  alike. With the top's SPEF given as the partition's, the tool stopped on
-  STA-1644 and the target failed with ``no verdict``.
+  alike. With the top's SPEF given as the partition's, the timer stopped
+  with an error on reading it (tools/logs/checks_power_01.txt) and the
+  target failed with ``no verdict``.
 - ``make flat-timing CHECK_SDC_DIR=...`` with a functional SDC whose
   core_clk period is 950 ps: ``flat_timing: FAIL: func slow setup WNS
   -0.0370 ns TNS -6.8255 ns``, while the other three sessions passed.

@@ -33,9 +33,9 @@ reaches the channels, so all three SRAMs landed on one leaf up to 80 um away,
 60 to 140 ps after the registers' mean of 264 ps and with 162 to 287 ps of
 slew, and the hold repair then took 1,741 buffers. Left on the clock net,
 the tree builder balanced them with the registers (265 to 270 ps against
-268 ps), and the hold repair took 300 buffers. The pins stay on the net::
-
-    [INFO CTS-0901]  Latency 252.5 - 257.6 ps, skew 5.1 ps, largest slew at a register 60.3 ps, wire 4318 um
+268 ps), and the hold repair took 300 buffers. The pins stay on the net. The
+tree builder reported a latency of 252.5 to 257.6 ps, 5.1 ps of skew and
+60.3 ps of slew at the registers (tools/logs/part_full_01.txt).
 
 Once routed and extracted (SS, late derate) the SRAMs are clocked at 262,
 267 and 347 ps against a register mean of 259 ps. The clock wire of
@@ -52,27 +52,25 @@ beside the last flop after the tree (post_cts.tcl), and scan_out[2] has
 2 Routing
 ---------
 
-The SRAMs' pins face two channels, and the write bus of both PRB stores
-has to cross the first macro to reach the second. Those nets run round the
-macros, partly through the 1.3 um strip above them, which is the tightest
-area of the global route::
-
-    [INFO GRT-9010] 58 gcell edges exceed the adjusted capacity by 58 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (43.3, 109.4) (45.6, 111.7) um: 140% of what detailed routing can fill
-
-No edge lacks tracks. The stage's own repairs left 45 drivers over the
-320 ps slew limit, since the timing repair and hold buffers come after its
-design repair. A second design repair followed by timing repair on the
-global routes (post_global_route.tcl) left one, at a hold buffer. A further
-round of both broke setup by 68 ps and was dropped.
+The SRAMs' pins face two channels, and the write bus of both PRB stores has
+to cross the first macro to reach the second. Those nets run round the
+macros, partly through the 1.3 um strip above them. That strip holds the
+tightest area of the global route, (43.3, 109.4) to (45.6, 111.7) um, at
+140% of what detailed routing can fill. After the repairs 58 gcell edges
+exceed their adjusted capacity by one track each, and every one of them
+still has free tracks (tools/logs/part_full_01.txt), so no edge lacks
+tracks. The stage's own repairs left 45 drivers over the 320 ps slew limit,
+since the timing repair and hold buffers come after its design repair. A
+second design repair followed by timing repair on the global routes
+(post_global_route.tcl) left one, at a hold buffer. A further round of both
+broke setup by 68 ps and was dropped.
 
 Detailed routing ended with no marker. On extracted parasitics hold into
 u_prb_ram_1 read 17.3 ps short (wd_in[75], FF), against 8.4 ps to spare at
 global routing, so the routed design is repaired on extracted wires and
-routed again before fill (post_detail_route.tcl)::
-
-    [INFO RCX-0910] Routed: setup slack 18.666, total 0.000, hold slack -17.311, pins at or over limits 0.
-    [INFO RCX-0911] Round 1 kept: setup slack 18.662, total 0.000, hold slack 10.783, pins at or over limits 0.
+routed again before fill (post_detail_route.tcl). One round of that repair
+took hold from -17.3 ps to +10.8 ps and kept setup at +18.7 ps, with no pin
+at or over its limits (tools/logs/part_full_01.txt).
 
 3 IR drop
 ---------

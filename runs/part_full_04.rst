@@ -61,10 +61,9 @@ Power, loaded window      32.1 mW             32.2 mW
 DRC markers judged        0                   0
 ========================  ==================  ==================
 
-The layout log names both scan_out buffers of each chain::
-
-    [INFO FLW-0022] post_cts: scan_out[3] driven by chain3_scan_out_pin_buffer at the pin
-                    and chain3_scan_out_buffer beside u_corr.prb_sum_q[29]$_DFFE_PP_, 1 cells removed.
+The layout log names both scan_out buffers of each of the four chains, one
+at the pin and one beside the chain's last flop, and one cell removed per
+chain that served only the pin (tools/logs/part_full_04.txt).
 
 2 Not checked
 -------------

@@ -4,18 +4,16 @@ part_full_05: partition with its macros clear of the supply straps
 In part_full_04 the west SRAM (``u_acc_ram``) stood at x = 38.880 µm, right
 under an M5 VDD strap. Its M4 supply pins, which start 0.048 µm inside the
 macro, overlapped the strap by 12 nm, too little for a via, and the grid
-left 109 of them out::
-
-    [WARNING PDN-0110] No via inserted between M4 and M5 at (38.9280, 27.9360) - (38.9400, 28.0320) on VDD
+left 109 of them out with a warning each (tools/logs/part_full_05.txt).
 
 The grid, IR and DRC checks of the sign-off command passed on it, since the
 macro is joined by the other straps that cross it, but the project's log
 check failed CI on those lines. The floorplan now moves a macro west by
 sites until neither its edges nor its halo's lie within 0.16 µm of a strap
-centre. A first version looked at the macro edges alone; it moved the SRAM
+centre. A first version looked at the macro edges alone and moved the SRAM
 to 38.718 µm, where the halo's edge cut the rails under a VSS strap and 160
-via stacks were removed (PDN-0195). With the halo edges too, the SRAM stands
-at 38.556 µm and the grid log is clean. The other two SRAMs did not move.
+via stacks were removed. With the halo edges too, the SRAM stands at
+38.556 µm and the grid log is clean. The other two SRAMs did not move.
 
 The layout and its sign-off were made at commit da1dbfd::
 

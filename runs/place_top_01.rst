@@ -1,16 +1,12 @@
 place_top_01: first top placement
 =================================
 
-The first placement of tfo_top used the top's netlist of the first
-synthesis and the abstract and timing model of place_part_02. The north
-pins were spread from the west edge to the east edge of the north-west
-partition. One path failed::
-
-    Startpoint: rpt_ready (input port clocked by core_clk)
-    Endpoint: u_estimate.u_report.rpt_data[0]$_SDFFE_PP0P_
-      1   26.876  338.277  141.047  867.228 ^ _31424_/Y (OAI22x1_ASAP7_75t_L)
-                 382.709   66.643  933.872 ^ u_estimate.u_report.rpt_data[0]$_SDFFE_PP0P_/D
-                                  -35.431   slack (VIOLATED)
+The first placement of tfo_top used the top's netlist of the first synthesis
+and the abstract and timing model of place_part_02. The north pins were
+spread from the west edge to the east edge of the north-west partition. One
+path failed, from the input ``rpt_ready`` to the report register
+``u_estimate.u_report.rpt_data[0]``, by 35.4 ps
+(tools/logs/place_top_01.txt).
 
 The report's output register sat at x = 192 um beside its pin, 136 um from
 its select logic in the west column, and the 27 fF wire behind one OAI22

@@ -6,11 +6,13 @@ cells of u_out_merge (1,038 on this netlist) were fenced into an east column
 of 8.64 um along the east edge, so that the narrowed revision moves only
 that column and the east pins. The netlists were those of place_top_01.
 
-::
+The fence took 1,038 cells, and the worst endpoint, an east skid entry
+(``u_out_merge.entry[1][1]``), met setup with 26.8 ps to spare
+(tools/logs/place_top_02.txt). The fence and the placement report
+printed::
 
     fence east_column: 1038 cells
     wns 26.8153
-    u_out_merge.entry[1][1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  942.58  915.77   26.82 (MET)
 
 The following table compares the two runs.
 

@@ -3,15 +3,10 @@ place_top_03: slew buffer chains on the skid select
 
 The top's netlist of commit 618e271 was placed on the floorplan of
 place_top_02. The out_ready select of the east skid entries failed by up to
-96 ps::
-
-    Startpoint: out_ready (input port clocked by core_clk)
-    Endpoint: u_out_merge.entry[0][64]$_DFFE_PP_
-      4    9.120   53.701   53.226  699.708 ^ load_slew3572/Y (BUFx3_ASAP7_75t_R)
-      4    3.075   22.319   51.446  751.154 ^ load_slew3573/Y (BUFx3_ASAP7_75t_R)
-      ...
-      3    1.659   18.289   33.497  960.918 ^ load_slew3579/Y (BUFx2_ASAP7_75t_R)
-                                  -95.707   slack (VIOLATED)
+96 ps. The worst path runs from ``out_ready`` through a chain of slew
+buffers (``load_slew3572`` to ``load_slew3579``) to
+``u_out_merge.entry[0][64]`` and misses by 95.7 ps
+(tools/logs/place_top_03.txt).
 
 The select fans out to 512 entry registers along the 238 um east column.
 The placement's design repair mends slew only, and it strung eight buffers

@@ -4,11 +4,11 @@ place_top_04: setup repair after detailed placement
 Both levels gained a setup repair after detailed placement (repair_timing
 with ideal clocks, then detailed placement again). The netlists were those
 of place_top_03. The skid select became a buffer tree and the top met
-timing::
+timing, with its worst endpoint in the CFO filter
+(``u_estimate.u_filter.partial_high[24]``, tools/logs/place_top_04.txt)::
 
     wns 78.4265
     tns 0.0000
-    u_estimate.u_filter.partial_high[24]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  929.46  851.03   78.43 (MET)
 
 The following table compares the two runs.
 

@@ -3,6 +3,8 @@ place_top_05: top on commit 9aa3f0a
 
 The top was placed from the RTL of commit 9aa3f0a with the abstract and
 timing model of place_part_03 (die 130.9 x 112.9 um, blocking M1 to M5).
+The worst endpoint is in the CFO filter
+(``u_estimate.u_filter.prediction[23]``, tools/logs/place_top_05.txt).
 
 ::
 
@@ -11,7 +13,6 @@ timing model of place_part_03 (die 130.9 x 112.9 um, blocking M1 to M5).
     scan_swap: 6357 flip-flops swapped, 14 synchronizer flip-flops kept, 180 clock gates on scan_en
     wns 67.8408
     tns 0.0000
-    u_estimate.u_filter.prediction[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  932.55  864.71   67.84 (MET)
     FLOORPLAN PASS
 
 The following table gives the figures.

@@ -55,17 +55,16 @@ Flat skew SS / FF (ps)          126.9 / 60.6      60.9 / 46.9       61.2 / 46.7
 Clock pin slew at TT (ps)       75.4              86.6              within 60
 ==============================  ================  ================  ================
 
-The tree's own report after the final build::
-
-    [WARNING CTS-0912] The tree of core_clk has a skew of 25.2 ps, and routing may add 33.6 ps. That passes -max_skew.
-    [INFO CTS-0901]  Latency 257.9 - 491.9 ps, skew 234.0 ps, largest slew at a register 80.0 ps, wire 18432 um
-
-The 234 ps is the spread from the partition pins (258 ps) to the last top
-register. These are placement estimates at SS; the sign-off's clock check
-at TT, on extracted wires, passed. The repair behind the tree found 3,227
-ends short of the 10 ps hold margin at either corner (on the trial tree,
-mostly west inputs timed against the mean arrival, scan links and SRAM data
-pins at FF) and took 5,686 hold buffers, and 2,858 more at global routing.
+After the final build the tree builder reported 25.2 ps of skew on the
+core_clk tree, with up to 33.6 ps more expected from routing, within its
+bound. Its latency ran from 257.9 to 491.9 ps, with 80.0 ps of slew at the
+registers (tools/logs/top_full_01.txt). The 234 ps between those latencies
+is the spread from the partition pins (258 ps) to the last top register.
+These are placement estimates at SS, and the sign-off's clock check at TT,
+on extracted wires, passed. The repair behind the tree found 3,227 ends
+short of the 10 ps hold margin at either corner (on the trial tree, mostly
+west inputs timed against the mean arrival, scan links and SRAM data pins at
+FF) and took 5,686 hold buffers, and 2,858 more at global routing.
 
 2 Power grid
 ------------
@@ -93,11 +92,11 @@ by about 1.1 % (an estimate with M6 to M9 and the vias ideal still read
 3 Routing
 ---------
 
-Global routing ended with no edge over its tracks::
-
-    [INFO GRT-9038] Overflow of the first routes: 3370 tracks on 1795 gcell edges, 122 edges short of tracks.
-    Total          6458150        700306           10.84%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (35.3, 192.7) (37.6, 194.9) um: 88% of what detailed routing can fill; 0.0% of the die is above 100%.
+Global routing ended with no edge over its tracks. The first routes
+overflowed on about two thousand gcell edges, which the router's later
+passes cleared. The final routes use 10.8% of the resources, and the
+tightest area, (35.3, 192.7) to (37.6, 194.9) um, is filled to 88% of what
+detailed routing can fill (tools/logs/top_full_01.txt).
 
 The design repair at global routing buffered 5,414 nets that run into or
 over the partitions against switching neighbours (5,599 buffers), which no

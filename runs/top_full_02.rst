@@ -98,7 +98,7 @@ run wrote the figures.
 ------------
 
 The partition of part_full_04 left 109 supply vias out where the west SRAM's
-edge fell under an M5 strap (PDN-0110), which the grid, IR and DRC checks
-passed but the log check of CI did not. The floorplan now keeps the macro
-edges and halos clear of the straps, and the partition and the top were
-built again (part_full_05, top_full_03).
+edge fell under an M5 strap (tools/logs/part_full_05.txt), which the grid,
+IR and DRC checks passed but the log check of CI did not. The floorplan now
+keeps the macro edges and halos clear of the straps, and the partition and
+the top were built again (part_full_05, top_full_03).

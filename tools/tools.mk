@@ -31,6 +31,10 @@ tools-present:
 # every step through it, so that no other file names the tool.
 run_layout = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
+# Settings of the layout tool's own, which the layout hooks source before
+# the first repair of each level. They are kept in the database.
+export LAYOUT_TOOL_SETTINGS := $(abspath tools/hooks/layout_settings.tcl)
+
 #==============================================================================
 # Synthesis
 #==============================================================================

@@ -47,6 +47,11 @@ module tfo_part #(
   output logic        cor_eop
 );
 
+  // Only two lanes are implemented, so any other value stops elaboration.
+  if (LANES != 2) begin : g_lanes_check
+    $fatal(1, "tfo_part: LANES = %0d is not supported, only LANES = 2 is implemented", LANES);
+  end
+
   assign scan_out = 4'd0;
 
   // ----------------------------------------------------------------

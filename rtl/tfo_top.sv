@@ -41,6 +41,12 @@ module tfo_top #(
 
   localparam int PARTITIONS = 4;
 
+  // Only two lanes are built, and the partitions are hardened with two, so any
+  // other value stops elaboration.
+  if (LANES != 2) begin : g_lanes_check
+    $fatal(1, "tfo_top: LANES = %0d is not supported, only LANES = 2 is implemented", LANES);
+  end
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------

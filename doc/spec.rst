@@ -89,13 +89,13 @@ library cell.
 --------------
 
 Each partition takes one RE per lane per cycle, so the block takes
-4 × ``LANES`` REs per cycle. ``LANES`` = 2 gives 8 REs per cycle, one full
-beat. The parameter ``LANES`` is declared on ``tfo_top`` and ``tfo_part``
-with a range of 1 to 2, but only ``LANES`` = 2 is implemented and tested. The
-one-lane fallback, which would halve the rate and serve two carriers per
-instance, is not implemented. The partition is hardened once at its own
-default ``LANES``, and the top instantiates it without a parameter override,
-so the partition's default must equal the top's.
+4 × ``LANES`` REs per cycle. ``LANES`` is 2, which gives 8 REs per cycle, one
+full beat. The parameter is declared on ``tfo_top`` and ``tfo_part``, and
+elaboration of either module stops with an error for any other value. A single
+lane would halve the rate and let one instance serve two carriers, but these
+one-lane figures are planning estimates only, since no one-lane design is
+built or tested. The partition is hardened once at its default ``LANES``, and
+the top instantiates it without a parameter override.
 
 The slot of a 100 MHz carrier at 30 kHz subcarrier spacing is counted in the
 following table, for 64 users. Such a carrier has 273 PRBs, or 3,276
@@ -653,12 +653,24 @@ core_clk     1.000 ns                  10 ns       everything but the strobe cap
 tim_clk      8.138 ns (122.88 MHz)     10 ns       strobe capture
 ===========  ========================  ==========  =================================
 
-The two clocks are asynchronous. Only single bits cross between them, each
-through a ``tfo_sync_bit`` of two flip-flops: the request and acknowledge of
-each strobe's handshake and the tim reset-state bit. The air-time counters are
-on the core side, so no multi-bit value crosses. The constraints bound each
-crossing to one core_clk period, and no other path between the domains is
-timed.
+The two clocks are asynchronous in func mode. Only single bits cross between
+them, each through a ``tfo_sync_bit`` of two flip-flops: the request and
+acknowledge of each strobe's handshake and the tim reset-state bit. The
+air-time counters are on the core side, so no multi-bit value crosses. The
+constraints bound each crossing to one core_clk period, and no other path
+between the domains is timed.
+
+In shift mode the tester drives ``core_clk`` and ``tim_clk`` from one 100 MHz
+source, and the shift constraints give both clocks the same 10 ns waveform at
+their pins. The two clocks are then timed as one synchronous pair. Paths from
+core_clk to tim_clk are timed for setup and hold, among them ``scan_en`` and
+the acknowledge of each strobe handshake. Paths from tim_clk to core_clk keep
+the functional bound of one core_clk period and are not timed for hold,
+because the tim_clk tree is far shorter than the core_clk tree. They end only
+on the core_clk synchronizers, which are on no chain, and what these take
+during shift is never observed. The constraints model no offset between the
+two clock pins beyond the clock uncertainty (30 ps setup, 8 ps hold), so the
+tester must drive both pins in phase from the same source.
 
 9.2 Resets
 ----------
@@ -736,6 +748,15 @@ Chains           Ports                    Clock
 19               top                      tim_clk
 ===============  =======================  ==========
 
+Each chain holds only flip-flops whose clock pin traces back to its own clock
+port, through buffers, inverters and clock gates, so no chain link crosses
+between core_clk and tim_clk and no chain has a lockup latch. Chain 19 shifts
+on tim_clk beside the core_clk chains, and its ports are timed against
+tim_clk. ``scan_en`` is timed against core_clk, so its path to the chain 19
+flip-flops crosses into tim_clk and can be timed only because both clocks come
+from one source in shift mode (section 9.1). The scan shift simulation toggles
+both clock ports together at 10 ns and shifts every chain at once.
+
 10 Memories
 ===========
 
@@ -769,10 +790,12 @@ placed in orientation R0 or MY.
 11 Floorplan
 ============
 
-The figures of sections 11.1 to 11.5 are the planned ones. The measured
-figures of the first full pass (scan, clock tree, repair and routing) and the
-outline frozen at RTL freeze are in section 11.6. The floorplan script derives the outline
-from the synthesized netlists by the rules given here.
+The figures of sections 11.1 to 11.4 are the planned ones. The outline frozen
+at RTL freeze, with the measured figures of the first full pass (scan, clock
+tree, repair and routing), is given in section 11.6. The floorplan script
+derives the floorplan of both levels from the synthesized netlists by the
+rules of section 11.7. The narrowed revision of section 11.5 is cut from the
+frozen outline.
 
 11.1 Arrangement
 ----------------
@@ -873,6 +896,9 @@ count. Part of it lies outside the west column (the east skid and the channel
 repeaters). Whether the column of 40 µm still holds the rest is decided at the
 first full pass.
 
+The frozen outline of section 11.6 replaces the planned width and height of
+this table, and the narrowed die of section 11.5 is derived from it.
+
 11.4 Channels and routing layers
 --------------------------------
 
@@ -899,15 +925,36 @@ its 12 × 224 µm. The channel between the rows holds only buffers. A channel of
 ----------------------
 
 After base sign-off the block cedes a strip of 8% of its width along the east
-edge, which is about 29 µm. The base floorplan keeps that strip free of
-partitions, macros and cells (a hard keep-out), so the narrowed revision moves
-only the east column of top cells and the east pins, to a die of about
-333 × 227 µm. The RTL and the partition netlists stay frozen. The partitions
-may move, and the top is placed and routed again under the same limits. The
-north, south and west pins keep their coordinates, which is possible because
-all north and south pins lie west of the narrowed edge. The east pins keep
-their order and spacing on the new edge.
+edge to the channel estimator. The narrowed die is 355.212 × 241.92 µm. Its
+east edge lies 30.888 µm (8% of 386.10 µm) west of the base edge, and its
+west, north and south edges stay where they are.
 
+What the narrowed revision keeps from the base revision and what it builds
+again are listed in the following table.
+
+========================================  =================================================
+Item                                      Narrowed revision
+========================================  =================================================
+RTL                                       unchanged
+Synthesized netlist of the top            unchanged
+Routed partition, abstract, timing views  unchanged, the base's own databases and files
+North, south and west pins                same absolute coordinates
+East pins                                 same order and spacing, on the new east edge
+Partitions                                may move
+Top placement, clock tree and routing     made again, under the limits of the base
+Bumps                                     base coordinates, a pad kept only if wholly
+                                          inside the narrowed die
+========================================  =================================================
+
+The base floorplan keeps a strip at least as wide as the ceded one free of
+rows, between the channel east of the partitions and the east column
+(section 11.7). No partition, macro or cell of the base stands in it, so only
+the east column of top cells and the east pins have to move, west by
+30.888 µm onto the new edge. Every north and south pin lies west of the
+narrowed edge and keeps its coordinates. Each east pin keeps its y
+coordinate, which keeps the order and the spacing. The bump lattice is centred on the base die and is not made
+again for the narrowed die, because a new lattice would move every bump. A
+pad that crosses the new edge is dropped instead.
 
 11.6 Outline at RTL freeze
 --------------------------
@@ -924,8 +971,8 @@ Figure                            Value
 ================================  ===============================
 Die, base revision                386.10 × 241.92 µm (1.60 to 1)
 Core, base revision               381.78 × 237.60 µm
-Die, narrowed revision            355.2 × 241.92 µm
-East reserve                      30.9 µm, 8% of the width
+Die, narrowed revision            355.212 × 241.92 µm
+East reserve                      30.888 µm, 8% of the width
 Partition die                     126.14 × 112.86 µm
 West column                       53.8 µm
 Channels between partitions       11.99 µm (columns), 11.65 µm (rows)
@@ -939,6 +986,85 @@ sized for the measured growth at the same height and routes at 52.3%. The
 die stays as frozen, so the partitions stand against the east reserve with
 a channel and the east column beside them, and the west column takes the
 9.5 µm that the narrower partitions leave.
+
+11.7 Floorplan rules
+--------------------
+
+The floorplan script holds the die of the top at the frozen outline and
+derives the rest from the synthesized netlists of both levels. The figures
+below are those of the netlists of the frozen RTL, with 29,226 partition
+cells and 21,164 top cells.
+
+Two rows of partitions and the channel between them fill the top's core
+height. Half of the top's core height (237.60 µm) after the 12 µm channel is
+112.80 µm. Less the partition's margins of 1.08 µm on each side, and rounded
+up to an even number of 0.27 µm rows, this gives a core height of 110.70 µm.
+The core width then follows from the free area that the cells need and from
+the macro group, as derived in the following table.
+
+======================================================  ===================
+Quantity                                                Value
+======================================================  ===================
+Standard-cell area A_p                                  3,878 µm²
+Scan area S_p, 3,320 flip-flops                         242 µm²
+Growth from the scan netlist to routing                 9.2%
+Free area at 54% routed, (A_p + S_p) × 1.092 / 0.54     8,332 µm²
+Free area with the taps                                 8,486 µm²
+Macro group with halo, 88.16 × 86.0 µm                  7,582 µm²
+Channel rows in the group, 2 × 14 × 84 µm               2,352 µm² (free)
+Core, 13,716 µm² at 110.70 µm high                      123.98 × 110.70 µm
+Partition die, with 1.08 µm margins                     126.14 × 112.86 µm
+======================================================  ===================
+
+S_p is the area that swapping every flip-flop for its scan twin adds, with
+the synchronizer flip-flops left out. The growth is the one measured in the
+first full pass, which replaces the 16% of section 11.2. The taps are counted
+at the routed target, one per 25 µm of each row plus two. The core width is
+rounded up to four sites (0.216 µm).
+
+The macro group as built replaces the plan of section 11.1. The three
+256x128 macros stand in a row along the north edge of the core, all in R0
+with their pins on their west edges. The west macro (``u_acc_ram``) faces the
+main logic, and each of the other two faces an 18 µm channel between it and
+its west neighbour. With the 2 µm halo the group is 3 × 16.72 + 2 × 18 + 2 =
+88.16 µm wide and 84 + 2 = 86 µm high. A soft keep-out covers each channel,
+so the global placement leaves it empty and legalization and repair can use
+it for the macros' pin access and hold buffers. A macro is moved west by
+sites until neither its edges nor its halo's lie within 0.16 µm of the centre
+of an M5 supply strap. An M4 supply pin that ends under a strap gets no via
+to it, and rails cut by a halo under a strap lose their via stacks.
+
+The top's core is the die less 2.16 µm margins. The partitions are placed from
+the narrowed edge, so that the narrowed die still holds a channel and the east
+column east of them. The east edge of NE and SE is therefore at most 355.212 -
+2.16 - 8.64 - 12 - 0.2 = 332.21 µm, where 0.2 µm is placement slack. NW and SW
+stand one channel further west, and the west column takes the width that is
+left. The south row sits on the core's south edge and the north row about 0.2
+µm below its north edge, so the channel between the rows is what remains
+(11.65 µm). The widths of the top's columns are derived in the following
+table.
+
+================================================  ======================
+Quantity                                          Value
+================================================  ======================
+Top standard-cell area                            3,251 µm²
+Scan area, 6,357 flip-flops                       463 µm²
+Own cells with 16% growth at 50% routed           8,617 µm²
+East column cells (``tfo_out_merge``)             303 µm²
+East column, 16% growth at 40%, at least 8.64 µm  8.64 µm
+West column, least                                44.28 µm
+West column, as placed                            53.78 µm
+Strip without rows                                344.25 to 375.30 µm
+East column                                       375.30 to 383.94 µm
+================================================  ======================
+
+The channels hold most of the top's own cells, so the least west column is set
+by its widest SRAM (33.25 µm) with its 1 µm halo and 10 µm of logic beside it.
+The east column is fenced and filled only to 40%, because its 256-bit bus
+needs room to turn. The strip without rows runs from 12 µm east of the
+partitions to the east column. At 31.05 µm it is wider than the ceded 30.888
+µm. Its rows are removed rather than blocked, since a blockage over rows
+leaves their taps illegal.
 
 12 Power grid and IR drop
 =========================

@@ -1,26 +1,6 @@
 # =============================================================================
 # tfo_model.py        Bit-exact port-level model of Hornworm-TFO
 # =============================================================================
-"""Bit-exact, cycle-free model of tfo_top at its ports.
-
-TfoModel takes the west stream beats in order (push) and collects the east
-output beats (out) and the report beats (rpt) that the block must produce for
-them. A segment end in a vector file stands for the core reset that the
-testbench applies between two segments: the model flushes a pass still open and
-returns every register to its reset value, while SRAM contents survive. The
-vector cases in tests/cases are rebuilt with ``python3 model/gen_cases.py
-[NAME ...]`` from the repository root, and the checks of the model itself run
-with ``python3 model/test_model.py``. Both need only numpy.
-
-The unit functions are importable on their own for the unit checks of the RTL
-(add model/ to sys.path): gold_bits, despread, vec_angle, rotate,
-filter_update, pass1_partition (accumulator words per partition, user and
-stream, with the re_* tags of every pass-1 beat), pass2_tags, and the packers
-of headers, entries and accumulator words. They take and return two's
-complement integers, and those that work per RE also take numpy arrays.
-run_stim_file() replays a stim.hex file through the whole block.
-"""
-
 from collections import namedtuple
 
 import numpy as np
@@ -654,6 +634,9 @@ class TfoModel:
         self.pass_error = False
 
     def end_segment(self):
+        """A segment end stands for the core reset that the testbench applies
+        between two segments. A pass still open is flushed and every register
+        returns to its reset value, while SRAM contents survive."""
         if self.state == IN_P2:
             self._finish_pass2()
         self.out.append(SEGMENT_END)

@@ -3,10 +3,6 @@
 # Constraint, macro and supply checks on a placed level
 #------------------------------------------------------------------------------
 
-# Reads CHECK_LEFS, CHECK_LIBS, CHECK_DEF and CHECK_SDC from the environment.
-# Each fault prints a line that starts with "placed check: FAIL", and the run
-# exits with 1 after the last check.
-
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }
@@ -19,6 +15,7 @@ read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
 set faults 0
 
+# The log scan of the flow fails on this prefix.
 proc fault {text} {
     puts "placed check: FAIL $text"
     incr ::faults

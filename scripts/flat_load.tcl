@@ -4,15 +4,6 @@
 #------------------------------------------------------------------------------
 
 # Sourced by flat_timing.tcl and clock_skew.tcl, which set check_name first.
-# The environment gives the inputs:
-#   FLAT_LIBS                           Liberty files of one corner, cells and macros
-#   FLAT_CORNER                         slow or fast
-#   FLAT_MODE, FLAT_SDC                 mode name and its constraint file
-#   FLAT_TOP_NETLIST, FLAT_TOP_SPEF     final netlist and parasitics of the top
-#   FLAT_PART_NETLIST, FLAT_PART_SPEF   the same of the partition
-#   FLAT_REPORT                         folder for reports
-# Optional: FLAT_TOP (tfo_top), FLAT_PART (tfo_part), FLAT_TYPICAL_ONLY
-# (fakeram*), the macros whose Liberty holds a typical view alone.
 
 proc fail {text} {
     puts "$::check_name: FAIL: $text"
@@ -38,7 +29,7 @@ set mode         [setting FLAT_MODE]
 set sdc          [setting FLAT_SDC]
 set top          [setting FLAT_TOP tfo_top]
 set part         [setting FLAT_PART tfo_part]
-set typical_only [setting FLAT_TYPICAL_ONLY fakeram*]
+set typical_only [setting FLAT_TYPICAL_ONLY fakeram*]   ;# macros with a typical view alone
 set report_dir   [setting FLAT_REPORT]
 set libs         [setting FLAT_LIBS]
 

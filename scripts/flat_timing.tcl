@@ -3,9 +3,6 @@
 # Flat timing of tfo_top with its partitions
 #------------------------------------------------------------------------------
 
-# One session times one mode at one corner, setup at the slow corner and hold
-# at the fast one. flat_load.tcl lists the inputs.
-
 set check_name flat_timing
 source [file join [file dirname [info script]] flat_load.tcl]
 

@@ -3,33 +3,6 @@
 # idle_power.py
 # Idle standard-cell power against full load
 #------------------------------------------------------------------------------
-"""Idle-power ratio of the workload run, standard cells only.
-
-Inputs are the output folders of sign-off runs whose power check counted
-activity over one window of the workload run. The bench prints the windows
-as FIGURE load_start_ns, load_end_ns, idle_start_ns and idle_end_ns, and a
-level's configuration names them in [power] from_ns and to_ns, for example
-
-    signoff run signoff/tfo_top.toml -D power_from=idle_start_ns \
-        -D power_to=idle_end_ns --only power --out build/signoff/tfo_top.idle
-
-Each folder must hold:
-
-    report.json           the power check passed or is open, and its note
-                          gives the window that the activity was counted over
-    power/instances.tsv   power of every instance (total_w column)
-    activity/run.log      the workload's own log, with the FIGURE lines
-
-A folder given as DIR*N counts N times (a hardened partition whose run
-measured one of its N copies). Instances whose cell is not a standard cell
-(macros and hardened partitions) are left out. The ratio is an estimate
-where any instance is an SRAM with a typical-only view, because the
-standard cells' switching power then rests on its pin capacitances.
-
-Exit 0 when the ratio is at most the limit, 1 otherwise or when an input is
-missing, unreadable or measured over the wrong window.
-"""
-
 import argparse
 import fnmatch
 import json
@@ -55,6 +28,8 @@ def close(measured, expected):
 # One sign-off power run
 #==============================================================================
 
+# A folder given as DIR*N counts N times, for a hardened partition whose run
+# measured one of its N copies.
 def read_run(argument, window, typical_only):
     folder, _, copies = argument.partition("*")
     try:
@@ -153,6 +128,8 @@ def main():
         print(f"  {run['name']:<20} x{run['copies']}  {1e3 * run['watts']:10.4f} mW  "
               f"{run['window'][0]:g} to {run['window'][1]:g} ns")
 
+    # The standard cells' switching power rests on the pin capacitance of any
+    # SRAM with a typical-only view, so the ratio is then an estimate.
     caveats = []
     estimated = sorted({cell for run in load + idle for cell in run["estimated"]})
     if estimated:

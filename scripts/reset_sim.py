@@ -3,15 +3,6 @@
 # reset_sim.py
 # Four-state reset simulation of tfo_top
 #------------------------------------------------------------------------------
-"""Run tb/tfo_reset_tb.sv on the RTL or on netlists of tfo_top and tfo_part.
-
-Exit 0 when the harness ends with RESET_SIM PASS and reports no error; any
-other outcome, including a run that can't start, exits 1. --self-test runs
-the harness on a copy of the RTL whose partition clock gates are not held
-open by the reset, and passes only when that copy fails with a partition
-output unknown.
-"""
-
 import argparse
 import glob
 import os

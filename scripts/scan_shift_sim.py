@@ -3,25 +3,6 @@
 # scan_shift_sim.py
 # Scan shift simulation through every chain
 #------------------------------------------------------------------------------
-"""Shift a known pattern through every scan chain of a level's netlist in a
-four-state simulation, and check that each chain gives it back after its
-stated length, inverted where the chain inverts.
-
-The chain file comes from the scan stitch. Its first line names the
-columns, and each later line is one chain, for example
-
-    # chain   scan_in     scan_out     clock     length  inverted
-    chain0    scan_in[0]  scan_out[0]  core_clk  830     0
-
-Columns other than these are ignored. inverted is 1 where scan_out gives the
-complement of the bit shifted in.
-
-Every clock port runs at the shift period, scan_en is 1, active-low resets
-are held inactive and every other input is X, so that a chain that leans on
-functional state fails. Exit 0 when every chain passes, 1 otherwise or when
-the run can't be made.
-"""
-
 import argparse
 import glob
 import os
@@ -53,6 +34,14 @@ def fail(text):
 #==============================================================================
 
 def read_chains(path):
+    """Chains of the scan stitch's chain file, whose first line names the
+    columns, for example
+
+        # chain   scan_in     scan_out     clock     length  inverted
+        chain0    scan_in[0]  scan_out[0]  core_clk  830     0
+
+    Other columns are ignored. inverted is 1 where scan_out gives the
+    complement of the bit shifted in."""
     with open(path, encoding="utf-8") as source:
         lines = [line.split() for line in source if line.strip()]
     if not lines or lines[0][0] != "#":
@@ -135,6 +124,8 @@ def harness(top, ports, chains, patterns, clocks, enable, held):
             elif name in held:
                 value = f"1'b{held[name]}"
             else:
+                # every other input is unknown, so that a chain that leans on
+                # functional state fails
                 value = "'x"
             lines.append(f"  logic {width}{name} = {value};")
         else:

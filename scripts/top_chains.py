@@ -3,15 +3,6 @@
 # top_chains.py
 # Scan chains at the top's ports, traced through both netlists
 #------------------------------------------------------------------------------
-"""Each scan_out bit of the top is traced back through buffers, inverters,
-scan flops and hardened partitions to the scan_in bit that feeds it. A
-partition chain counts with the length and inversion of the partition's
-chain file, which is first traced the same way in the partition netlist and
-must agree with it. The top's own chains must agree with the top's chain
-file. The result is written in the chain file format of scan_shift_sim.py.
-Exit 0 when the file is written, 1 on any disagreement or unreadable input.
-"""
-
 import argparse
 import glob
 import os

@@ -2,48 +2,6 @@
 # -----------------------------------------------------------------------------
 # floorplan.py: outline, macros, pins and keep-outs per level
 # -----------------------------------------------------------------------------
-"""Writes the floorplan of tfo_part or tfo_top from the synthesized netlists.
-
-Sizes are derived here, so that both levels agree on one outline. Each run
-prints its figures and writes them to floorplan.json.
-
-Derivation:
-
-  outline           the die is fixed at 386.10 x 241.92 um (1.60 wide by 1
-                    high), the outline stated at RTL freeze; the narrowed
-                    revision cedes its east 8 %
-  partition cells   A_p = standard-cell area of the synthesized partition
-  scan              S_p = sum over flip-flops of (scan twin - flop) area
-  tree and repair   +9.2 %, the growth of the routed partition over its scan
-                    netlist in the first full pass (the first floorplan took
-                    +16 %, the middle of the 8 to 24 % seen on this kit, and
-                    routed at 49.8 %)
-  routed target     54 % of the core less macros and halos, so the free
-                    area is F_p = (A_p + S_p) * 1.092 / 0.54 + taps
-  partition core    half the top's core height less the channel, and the
-                    width that F_p and the macro group need: three 256x128
-                    macros in a row on the north edge, each with its pin edge
-                    to the logic on its west, across an 18 um channel between
-                    neighbours. The channels count as free area, though the
-                    first placement leaves them to later buffers.
-  top               two rows of two partitions with 12 um channels, anchored
-                    so that the narrowed die still holds a channel and the
-                    east column east of them; an east column for the output
-                    registers sized at 40 % (fenced, with a 256-bit bus), and
-                    a free east strip of 8 % of the die. The west column beside
-                    the top's three SRAMs takes the width that is left, at
-                    least what the top's own cells need at 50 % routed.
-
-From the first synthesis of the full RTL (29,226 partition cells of
-3,878 um2 with 3,320 flip-flops, 21,164 top cells of 3,251 um2 with 6,357):
-
-  partition         S_p = 242 um2, (3,878 + 242) * 1.092 / 0.54 = 8,332 um2,
-                    with taps about 8,500 um2; core 110.70 um high, die
-                    112.86 um high
-  top               (3,251 + 463) * 1.16 / 0.50 = 8,617 um2 of own cells,
-                    most of which the 12 um channels hold, so the column is
-                    set by its widest SRAM (33.25 um) to 44.3 um at least
-"""
 import argparse
 import json
 import math
@@ -56,49 +14,56 @@ import lef  # noqa: E402
 import netlist  # noqa: E402
 
 # -----------------------------------------------------------------------------
-# targets
+# settings
 # -----------------------------------------------------------------------------
+# outline
+TOP_DIE            = (386.10, 241.92)
+EAST_STRIP         = 0.08
+TOP_MARGIN         = 2.16
+PART_MARGIN        = 1.08
+CHANNEL            = 12.0
+PLACE_SLACK        = 0.2
+
+# utilization and growth
 PART_ROUTED_UTIL   = 0.54
 TOP_ROUTED_UTIL    = 0.50
 EAST_ROUTED_UTIL   = 0.40
-EAST_MIN_WIDTH     = 8.64
-TREE_REPAIR_GROWTH = 0.16
 PART_GROWTH        = 0.092
-TOP_DIE            = (386.10, 241.92)
-EAST_STRIP         = 0.08
-CHANNEL            = 12.0
+TREE_REPAIR_GROWTH = 0.16
 TAP_DISTANCE       = 25.0
 
-PART_MARGIN        = 1.08
+# partition macro group
 PART_HALO          = 2.0
-PLACE_SLACK        = 0.2
 MACRO_CHANNEL      = 18.0
 CHANNEL_DENSITY    = 1.0
 MIN_LOGIC_WIDTH    = 20.0
-TOP_MARGIN         = 2.16
+
+# top columns and SRAMs
 TOP_HALO           = 1.0
-PIN_LENGTH         = 0.24
-PIN_WIDTH          = 0.024
+EAST_MIN_WIDTH     = 8.64
 
-PART_LAYERS        = ("M1", "M5")
-
-# M5 supply straps of the partition grid (flow/pdn/tfo_part.tcl): VSS and VDD
-# alternate every 2.16 um from the die's origin, 0.12 um wide
+# partition supply straps
+# These follow the M5 straps of flow/pdn/tfo_part.tcl, which alternate VSS
+# and VDD every 2.16 um from the die's origin and are 0.12 um wide.
 STRAP_STEP         = 2.16
 STRAP_HALF         = 0.06
 STRAP_CLEARANCE    = 0.1
+
+# pins and routing layers
+PIN_LENGTH         = 0.24
+PIN_WIDTH          = 0.024
+PART_LAYERS        = ("M1", "M5")
 TOP_LAYERS         = ("M1", "M7")
 
+# scan
 SCAN_FANOUT        = 16
 SCAN_STRIPE        = 10.0
 TOP_CHAIN_CLOCKS   = ("core_clk", "core_clk", "core_clk", "tim_clk")
-
+SYNC_MODULES       = ("tfo_sync_bit", "tfo_reset_sync")
 SCAN_TWINS = [
     (re.compile(r"^DFFHQNx([123])_(ASAP7_75t_\w+)$"), r"SDFHx\1_\2", False),
     (re.compile(r"^DFFHQx4_(ASAP7_75t_\w+)$"), r"SDFHx4_\1", True),
 ]
-FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
-SYNC_MODULES = ("tfo_sync_bit", "tfo_reset_sync")
 
 
 # -----------------------------------------------------------------------------
@@ -833,7 +798,7 @@ def summary(report):
 # command line
 # -----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Floorplan of tfo_part or tfo_top from the synthesized netlists.")
     parser.add_argument("level", choices=("partition", "top"))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True, help="module of this level")

@@ -102,7 +102,7 @@ $(PART_LAYOUT)/floorplan/%.tcl: $(PART_LAYOUT)/floorplan/floorplan.mk ;
 $(PART_LAYOUT)/floorplan.done: $(PART_RESULTS)/1_2_yosys.v $(PART_LAYOUT)/floorplan/floorplan.mk \
                                $(addprefix $(PART_LAYOUT)/floorplan/,pins.tcl macros.tcl scan.tcl) \
                                flow/tfo_part/config.mk flow/tfo_part/post_floorplan.tcl \
-                               flow/pdn/tfo_part.tcl flow/scripts/scan_swap.tcl
+                               flow/pdn/tfo_part.tcl flow/scripts/scan_swap.tcl $(LAYOUT_TOOL_SETTINGS)
 	@echo "layout: tfo_part floorplan, scan flops and power grid"
 	@$(call restart_at,$(PART_RESULTS)/2_1_floorplan.odb,$(PART_RESULTS)/1_2_yosys.v)
 	@$(call stock_flow,tfo_part,$(PART_LAYOUT),$(PART_NETLIST),$(PART_FUNC_SDC)) floorplan \
@@ -130,7 +130,8 @@ $(PART_PLACED_DEF): $(PART_LAYOUT)/place.done flow/scripts/write_def.tcl
 # ---- clock tree ----
 # The SRAM clock pins, the constraints read again behind the tree and the
 # setup and hold repair are in the hooks.
-$(PART_LAYOUT)/cts.done: $(PART_LAYOUT)/place.done flow/tfo_part/pre_cts.tcl flow/tfo_part/post_cts.tcl
+$(PART_LAYOUT)/cts.done: $(PART_LAYOUT)/place.done flow/tfo_part/pre_cts.tcl flow/tfo_part/post_cts.tcl \
+                         flow/scripts/scan_leaf_order.tcl $(LAYOUT_TOOL_SETTINGS)
 	@echo "layout: tfo_part clock tree, setup and hold repair"
 	@$(call restart_at,$(PART_RESULTS)/4_1_cts.odb,$(PART_LAYOUT)/place.done)
 	@$(call stock_flow,tfo_part,$(PART_LAYOUT),$(PART_NETLIST),$(PART_FUNC_SDC)) cts \
@@ -273,6 +274,7 @@ $(TOP_LAYOUT)/floorplan.done: $(TOP_RESULTS)/1_2_yosys.v $(TOP_LAYOUT)/floorplan
                               $(addprefix $(TOP_LAYOUT)/floorplan/,pins.tcl macros.tcl scan.tcl) \
                               flow/tfo_top/config.mk flow/tfo_top/post_floorplan.tcl \
                               flow/pdn/tfo_top.tcl flow/scripts/scan_swap.tcl $(TOP_PART_VIEWS)/tfo_part.lef \
+                              $(LAYOUT_TOOL_SETTINGS) \
                               $(TOP_PART_LIBS)
 	@echo "layout: tfo_top floorplan, scan flops and power grid"
 	@$(call restart_at,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/1_2_yosys.v)
@@ -304,7 +306,8 @@ layout-top: $(TOP_FLOORPLAN_DEF) $(TOP_PLACED_DEF)
 # ---- clock tree ----
 # The SRAM clock pins, the repair behind the tree and the constraints read
 # again are in the hooks.
-$(TOP_LAYOUT)/cts.done: $(TOP_LAYOUT)/place.done flow/tfo_top/pre_cts.tcl flow/tfo_top/post_cts.tcl $(TOP_PART_LIBS)
+$(TOP_LAYOUT)/cts.done: $(TOP_LAYOUT)/place.done flow/tfo_top/pre_cts.tcl flow/tfo_top/post_cts.tcl $(TOP_PART_LIBS) \
+                        flow/scripts/scan_leaf_order.tcl $(LAYOUT_TOOL_SETTINGS)
 	@echo "layout: tfo_top clock tree and repair"
 	@$(call restart_at,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_LAYOUT)/place.done)
 	@$(call stock_flow,tfo_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_FUNC_SDC),$(TOP_PART_SETTINGS)) \
@@ -360,37 +363,6 @@ $(TOP_VIEWS)/tfo_top.lef: $(TOP_LAYOUT)/finish.done flow/scripts/write_views.tcl
 	        $(LAYOUT_PIN) $(call run_layout,flow/scripts/write_views.tcl,$(@D)/views_$$corner.log) \
 	        || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
-
-# ---- hand-off ----
-# Each level's hand-off folder holds what integration takes: GDS, abstract,
-# timing models per corner, routed netlist, parasitics and both modes'
-# constraints. The top's folder also holds the partition's netlist and
-# parasitics, which its netlist instantiates four times.
-HANDOFF            ?= $(LAYOUT_BUILD)/handoff
-HANDOFF_CORNERS    =  slow typical fast
-TOP_PART_RESULTS   ?= $(TOP_PART_VIEWS)/../tfo_part/results/asap7/tfo_part/base
-
-.PHONY: handoff-part handoff-top
-handoff-part: $(PART_GDS) $(PART_VIEWS)/tfo_part.lef
-	@rm -rf $(HANDOFF)/tfo_part
-	@mkdir -p $(HANDOFF)/tfo_part
-	@cp $(PART_GDS) $(PART_VIEWS)/tfo_part.lef $(HANDOFF_CORNERS:%=$(PART_VIEWS)/tfo_part_%.lib) $(HANDOFF)/tfo_part/
-	@cp $(PART_RESULTS)/6_final.v $(HANDOFF)/tfo_part/tfo_part.v
-	@cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/tfo_part/tfo_part.spef
-	@cp $(PART_SDCS) $(HANDOFF)/tfo_part/
-	@echo "hand-off: tfo_part in $(HANDOFF)/tfo_part"; ls $(HANDOFF)/tfo_part
-
-handoff-top: $(TOP_FINAL_DEF) $(TOP_VIEWS)/tfo_top.lef
-	@rm -rf $(HANDOFF)/tfo_top
-	@mkdir -p $(HANDOFF)/tfo_top
-	@cp $(TOP_FINAL_GDS) $(HANDOFF)/tfo_top/tfo_top.gds
-	@cp $(TOP_VIEWS)/tfo_top.lef $(HANDOFF_CORNERS:%=$(TOP_VIEWS)/tfo_top_%.lib) $(HANDOFF)/tfo_top/
-	@cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tfo_top/tfo_top.v
-	@cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tfo_top/tfo_top.spef
-	@cp $(TOP_PART_RESULTS)/6_final.v $(HANDOFF)/tfo_top/tfo_part.v
-	@cp $(TOP_PART_RESULTS)/6_final.spef $(HANDOFF)/tfo_top/tfo_part.spef
-	@cp $(TOP_SDCS) $(HANDOFF)/tfo_top/
-	@echo "hand-off: tfo_top in $(HANDOFF)/tfo_top"; ls $(HANDOFF)/tfo_top
 
 # =============================================================================
 # Placed timing and pictures

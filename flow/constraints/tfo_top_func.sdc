@@ -110,6 +110,10 @@ set_output_delay {*}$tim_ref -min    0.0 [get_ports {scan_out[19]}]
 # Both reset pins assert asynchronously and are released through their own
 # two-flop synchronizers. Bound the path into each synchronizer to one core
 # period and drop its hold check, which has no meaning for an asynchronous pin.
+# Each pin is referred to its own clock at no delay, so that every input
+# has an input delay; the bound below sets the budget.
+set_input_delay  {*}$core_ref 0.0 [get_ports rst_core_n]
+set_input_delay  {*}$tim_ref  0.0 [get_ports rst_tim_n]
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_tim_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_tim_n}]
 

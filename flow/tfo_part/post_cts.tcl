@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# ---- scan chains by clock leaf ----
+source $::env(FLOW_DIR)/scripts/scan_leaf_order.tcl
+
 # ---- scan outputs ----
 # Each chain ends on a flip-flop up to 170 um from its scan_out pin, and the
 # repairs buffer that wire through inverters that the flop's logic shares,

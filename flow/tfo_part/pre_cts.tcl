@@ -2,6 +2,10 @@
 # pre_cts.tcl: partition hook before the clock tree
 # -----------------------------------------------------------------------------
 
+# ---- repair settings ----
+# Set again here, so that a run restarted at the tree has them too.
+source $::env(LAYOUT_TOOL_SETTINGS)
+
 # ---- clock wire estimate ----
 # The tree is routed on M4 and M5, and the platform's clock wire value is
 # about that of M2. M5's value gives the tree builder the insertion delay

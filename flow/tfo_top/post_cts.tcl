@@ -86,6 +86,9 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
+# ---- scan chains by clock leaf ----
+source $::env(FLOW_DIR)/scripts/scan_leaf_order.tcl
+
 # ---- constraints with the built tree ----
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)

@@ -4,3 +4,6 @@
 
 # ---- scan flops ----
 source $::env(FLOW_DIR)/scripts/scan_swap.tcl
+
+# ---- repair settings ----
+source $::env(LAYOUT_TOOL_SETTINGS)

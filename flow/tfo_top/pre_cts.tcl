@@ -2,6 +2,10 @@
 # pre_cts.tcl: top hook before the clock tree
 # -----------------------------------------------------------------------------
 
+# ---- repair settings ----
+# Set again here, so that a run restarted at the tree has them too.
+source $::env(LAYOUT_TOOL_SETTINGS)
+
 # ---- clock wires ----
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M4 to M7, so the tree is planned with M5's values.

@@ -8,8 +8,9 @@ Hornworm-TFO design review
 ==========================
 
 The faults found in the design reviews are listed in the following table, one
-row per finding. Rows DR-1 to DR-10 come from the review of the plan and rows
-R2-1 to R2-6 from the review of the plan as fixed. Each row gives the failing
+row per finding. Rows DR-1 to DR-10 come from the review of the plan, rows
+R2-1 to R2-6 from the review of the plan as fixed, and rows NR-1 to NR-4 from
+the review of the plan for the narrowed revision. Each row gives the failing
 case, its severity, the fix and the test or run that covers it. A row stays
 open until its run has landed and passes. A row marked as passing on the RTL
 has its bench run passing in simulation of the RTL, and the same runs on the
@@ -209,6 +210,60 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        (interface, section 7).
      - Bench run ``reset_tim``.
      - bench run passes on the RTL
+   * - NR-1
+     - The narrowed floorplan is made by a revision argument to the base's
+       floorplan script. A change in the order in which it makes rows,
+       blockages or pins changes the base DEF, which is also the narrowed
+       revision's ``[frozen]`` start, so the released base is no longer the
+       layout that passed sign-off.
+     - high
+     - The base revision's RTL and scripts stay as they are. The narrowed
+       revision is a script of its own on a copy of the base's routed
+       database: die and core edge moved in by 30.888 µm, the strip's
+       keep-out removed and the east pins moved to the new edge at the same
+       y, then placement, clock tree and routing (specification, section
+       11.5).
+     - The ``[frozen]`` check of the narrowed revision's whole sign-off run,
+       started from the base's routed top, and the base rebuilt by make to
+       the DEF of top_full_03.
+     - open: the narrowed revision is not built
+   * - NR-2
+     - A west pin moved by one M4 track (0.048 µm) keeps its edge and order,
+       so the ``[frozen]`` items ports, logic and pin_order all pass.
+     - medium
+     - ``[frozen]`` keeps pins as well, with the east port bits under
+       ``except`` and the reason that they move to the new edge. The pin
+       comparison checks every pin in database units.
+     - The ``[frozen]`` check of the narrowed revision's sign-off run and
+       ``make pin-compare``. ``make test-pin-compare`` holds the moved west
+       pin as a case that must fail.
+     - open: the narrowed revision is not built. The pins item failed on a
+       copy of the base DEF with one west pin moved, and the pin test case
+       fails, as both must.
+   * - NR-3
+     - The bump lattice is centred on the die, so a lattice made again for
+       the narrowed die moves every bump by 15.444 µm. Kept in place, a
+       16 µm pad centred at x = 350 µm spans 342 to 358 µm and crosses the
+       new edge. Dropped, it leaves the east column fed from 50 µm further
+       west, while the base top already takes 2.20% of its 2.5% share.
+     - medium
+     - Bumps keep their base coordinates. A pad is kept only if it lies
+       wholly inside the narrowed die, and the kept pads are listed. The
+       top's IR drop is run on the narrowed grid as soon as the grid is
+       built, before routing.
+     - The ``ir`` check of the narrowed revision's sign-off run.
+     - open: the narrowed revision is not built
+   * - NR-4
+     - The exit criteria ask for both revisions' partition and top
+       databases, and the hand-off held GDS, LEF, Liberty, netlist, SPEF,
+       SDC and pin orders only.
+     - medium
+     - ``make handoff`` also writes the routed databases of the partition,
+       the base top and the narrowed top. One partition folder serves both
+       revisions, as the integration notes state.
+     - ``make handoff``, run on the released layouts of both revisions.
+     - open: the partition and base top folders are written with their
+       databases, and the narrowed top is not built
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,
 ``reset_tim``, ``backpressure``, ``malformed``, ``one_user``, ``filter``,

@@ -1,0 +1,216 @@
+.. ===========================================================================
+.. integration.rst
+.. Hornworm-TFO views, pins, clocks and power for chip integration
+.. ===========================================================================
+
+=================================
+Hornworm-TFO integration notes
+=================================
+
+1 Design
+========
+
+Hornworm-TFO is delivered as one hardened top level, ``tfo_top``, which holds
+four copies of one hardened partition, ``tfo_part`` (``u_part_0`` to
+``u_part_3``). The chip places two instances of ``tfo_top``. The block exists
+in two revisions with the same RTL, ports and partition. The base revision
+has a die of 386.100 × 241.920 µm. The narrowed revision cedes the east 8% of
+that width to the channel estimator and has a die of 355.212 × 241.920 µm,
+with the west edge in the same place. Both revisions are handed over until the
+channel estimator is frozen, and the chip takes exactly one of them. Figures
+below name the run that produced them, and every run is listed in the
+document Layout runs. The document Hornworm-TFO
+specification is called the specification below, and Hornworm-TFO interface
+the interface specification.
+
+2 Views
+=======
+
+``make handoff`` writes one folder per level and revision under the layout
+build folder (``handoff/``). The partition's folder serves both revisions,
+since both tops are built on the same routed partition. Each folder holds a
+short README that lists its files. The views are listed in the following
+table.
+
+=======================  ==================  =================  =====================  ===================================
+View                     tfo_part            tfo_top, base      tfo_top, narrowed      Notes
+=======================  ==================  =================  =====================  ===================================
+Routed database          tfo_part.odb        tfo_top.odb        tfo_top.odb
+Layout (GDS)             tfo_part.gds        tfo_top.gds        tfo_top.gds            top GDS holds the four partitions
+Abstract (LEF)           tfo_part.lef        tfo_top.lef        tfo_top.lef            blocks M1 to M5, or M1 to M8
+Liberty, SS, TT, FF      tfo_part_*.lib      tfo_top_*.lib      tfo_top_*.lib          slow, typical and fast
+Netlist                  tfo_part.v          tfo_top.v          tfo_top.v              routed, with scan
+Parasitics (SPEF)        tfo_part.spef       tfo_top.spef       tfo_top.spef           one extraction, see below
+Constraints per mode     tfo_part_func.sdc,  tfo_top_func.sdc,  tfo_top_func.sdc,      func and shift
+                         tfo_part_shift.sdc  tfo_top_shift.sdc  tfo_top_shift.sdc
+Pin order                tfo_part.pins       tfo_top.pins       tfo_top.pins           section 6
+Pin comparison           none                pin_compare.txt    pin_compare.txt        against the base pin file
+=======================  ==================  =================  =====================  ===================================
+
+The Liberty corners are SS at 0.63 V and 100 °C, TT at 0.70 V and 25 °C and
+FF at 0.77 V and 0 °C. The layout has one parasitic extraction per level,
+because the kit has one set of RC extraction rules, so one SPEF serves all
+three corners. Both revisions of the top name their cell ``tfo_top`` and have
+the same ports, so a chip netlist needs no change between them. The top's
+abstract blocks M1 to M8 and leaves the M9 supply straps open, and the
+partition's blocks M1 to M5 and leaves its M5 supply straps open.
+
+3 Clocks and resets
+===================
+
+The clocks and resets enter on the north edge. They are listed in the
+following table.
+
+===========  ==========================  =================  ============================  ======================================
+Pin          Source                      Functional mode    Shift mode                    Notes
+===========  ==========================  =================  ============================  ======================================
+core_clk     SoC core clock              1.0 GHz            100 MHz tester clock          gated at each partition root
+tim_clk      timing unit                 122.88 MHz         same tester clock             asynchronous to core_clk in func
+rst_core_n   SoC reset, active low       asynchronous       held high by the tester       two-flop synchronizer on core_clk
+rst_tim_n    SoC reset, active low       asynchronous       held high by the tester       two-flop synchronizer on tim_clk
+scan_en      tester                      0                  1                             south edge
+===========  ==========================  =================  ============================  ======================================
+
+In shift mode one 100 MHz tester source drives both ``core_clk`` and
+``tim_clk``, so the two clocks are timed together at a 10 ns period. The
+tester must hold both resets inactive while it shifts, or the chains lose what
+they load. In functional mode only the strobe handshake crosses between the
+clocks, one bit per two-flop synchronizer (specification, section 9.1). The
+effect of each reset alone is given in the specification, section 9.2, and
+the outcome at the ports in the interface specification, section 8.
+
+The core_clk tree of the base top has a latency of 499 ps at SS (run
+top_full_03). The skew across both levels is 55.7 ps at SS and 38.9 ps at FF
+against the specification's 100 ps (run checks_03).
+
+4 Port budgets
+==============
+
+Every external delay refers to the mean clock arrival at the block's port
+registers. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
+drives 4 fF. The share of each clock period that lies outside the block is
+listed by interface in the following table, for both revisions.
+
+==================  =====================================================  ========  ========  ==========  ===========
+Interface           Ports                                                  Edge      Clock     Func (ps)   Shift (ps)
+==================  =====================================================  ========  ========  ==========  ===========
+RE input stream     in_valid, in_data, in_kind, in_sop, in_eop, in_ready   west      core_clk  500         500
+Corrected output    out_valid, out_data, out_sop, out_eop, out_ready       east      core_clk  400         400
+Report              rpt_valid, rpt_data, rpt_last, rpt_ready               north     core_clk  550         550
+Strobes             strb_slot, strb_symbol                                 north     tim_clk   3,700       3,700
+Scan, chains 0-18   scan_in, scan_out                                      south     core_clk  250         2,500
+Scan, chain 19      scan_in[19], scan_out[19]                              south     tim_clk   2,000       2,500
+Scan enable         scan_en                                                south     core_clk  held at 0   2,500
+Resets              rst_core_n, rst_tim_n                                  north     none      1,000 max   held at 1
+==================  =====================================================  ========  ========  ==========  ===========
+
+The stream, report and strobe budgets are the specification's targets
+(section 14). The reset pins are bounded to one core period into their
+synchronizers and have no hold check. The constraint files take the mean
+clock arrival from a procedure of the sign-off installation, which chip
+timing must provide or replace by the latency of section 3.
+
+5 East abutment
+===============
+
+The channel estimator abuts the east edge and takes the corrected output
+stream. The east pins are on M4, each 0.240 µm long and 0.024 µm wide, with
+its centre 0.120 µm inside the die edge, on the M4 tracks. They run from
+``out_eop`` at y = 4.620 µm, through ``out_sop`` and ``out_data[0]`` to
+``out_data[255]``, to ``out_ready`` and ``out_valid`` at y = 237.324 µm,
+0.864 or 0.912 µm apart. The east edges and pin centres of both revisions are
+listed in the following table.
+
+============  ================  ================  ===========
+Revision      East edge (µm)    Pin centres (µm)  Pins
+============  ================  ================  ===========
+Base          386.100           385.980           260
+Narrowed      355.212           355.092           260
+============  ================  ================  ===========
+
+Both revisions keep every east pin at the same y, so the estimator's west
+pins line up with either. The output registers stand in a fenced column along
+the east edge, and the 400 ps outside the block cover the estimator's input
+path.
+
+6 Pin files
+===========
+
+The base revision's pins are committed in runs/pins/tfo_top_base.pins, and
+each hand-off folder holds the pin file of its own layout. A pin file has a
+``design``, a ``units`` and a ``die`` line, then one ``pin`` line per pin
+with its side, its order along the edge (west and east from the south, north
+and south from the west), its name, its centre, layer, shape relative to the
+centre and orientation, all in µm. ``make pin-compare`` compares the
+narrowed top's routed DEF with the committed base pin file in database units.
+It fails unless every north, south and west pin keeps its coordinates, layer
+and shape, and every east pin keeps its order, its y, its spacing and its
+depth from the new edge. The base top has 73 north, 41 south, 262 west and
+260 east signal pins, and the partition 197 west and 71 east pins.
+
+7 Power
+=======
+
+The supply pins ``VDD`` and ``VSS`` are M9 straps 1.6 µm wide, every 5.2 µm
+for each net, with the two nets 2.6 µm apart. M8 and M9 carry only supply.
+Each rail's bumps stand on a 50 µm lattice, the two rails offset by half a
+pitch in both directions, with 16 µm pads centred on the base die. The
+narrowed revision keeps the base bump coordinates and only the pads that lie
+wholly inside its die. The IR analysis feeds each pad as three points on
+every M9 strap of its rail under the pad, and every SRAM macro counts 4 mW.
+
+The static IR limit of 3% per rail is shared out between the levels, as
+listed in the following table, because their drops add.
+
+===========  =======  ===============  ================================
+Level        Share    Base revision    Narrowed revision
+===========  =======  ===============  ================================
+Partition    0.5%     0.38%            the same partition
+Top          2.5%     2.20%            not measured
+Total        3.0%     2.58%            not measured
+===========  =======  ===============  ================================
+
+The partition's figure is from run part_full_05 and the top's from run
+top_full_03. The loaded power of the base top is 163.8 mW, with 32.1 mW in
+each partition (runs top_full_03 and part_full_05).
+
+8 Scan
+======
+
+The block has 20 scan chains, which shift at 100 MHz with ``scan_en`` high.
+Their lengths, traced from the base revision's routed netlists, are listed in
+the following table.
+
+==========  =========================  ==========  ===========  ===========
+Chains      Ports                      Clock       Flops        Inverting
+==========  =========================  ==========  ===========  ===========
+0 to 15     4p to 4p+3, partition p    core_clk    830 each     no
+16 to 18    top                        core_clk    2,116 each   no
+19          top                        tim_clk     9            yes
+==========  =========================  ==========  ===========  ===========
+
+The chains hold 19,637 flip-flops. Chain 19 returns its pattern inverted.
+Synchronizer flip-flops are on no chain. The shift simulation through every
+chain passed on the base revision (run checks_03).
+
+9 Typical-only SRAM views
+=========================
+
+The SRAM macros have typical views only, and the constraints derate their
+delays by 10% both ways. The following figures rest on them and are
+estimates: every slack through an SRAM at SS or FF, the loaded power, the
+idle-power ratio of 6.95% (run checks_03), and the IR drop of section 7.
+
+10 Open items
+=============
+
+The narrowed revision is not built yet, so none of its figures has been
+measured. Its sign-off run, its pin comparison with the base, its IR drop on
+the kept bumps, its timing, flat timing and skew, its idle power and its scan
+shift and reset simulations are open, and so are its views in the hand-off.
+Both revisions also carry the following open points:
+
+- one parasitic extraction serves all three corners
+- the constraint files depend on a procedure of the sign-off installation
+  for the mean clock arrival (section 4)
+- figures through the SRAMs are estimates (section 9)

@@ -75,7 +75,10 @@ export CTS_ARGS                      = -sink_clustering_enable -repair_clock_net
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/tfo_top/post_cts.tcl
 export SETUP_SLACK_MARGIN            = 0
-export HOLD_SLACK_MARGIN             = 10
+# The hold margin covers the difference between the flow's last timing and
+# the sign-off's, which was 3 ps at most; the 8 ps uncertainty is kept on
+# top of it by the constraints.
+export HOLD_SLACK_MARGIN             = 5
 
 # ---- routing and finish ----
 export MIN_CLK_ROUTING_LAYER         = M4

@@ -24,12 +24,17 @@ all: synth-part synth-top
 
 help:
 	@echo "Stages:    libs synth-part synth-top floorplan-part floorplan-top place-part place-top"
-	@echo "Checks:    eq-part eq-top check-part early-part early-top check-vt-part check-vt-top"
-	@echo "Sign-off:  bench-part bench-top signoff-part signoff-top signoff"
 	@echo "Layout:    layout-part-full layout-top-full part-power-sources handoff-part handoff-top"
-	@echo "Own:       flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist"
+	@echo "Checks:    eq-part eq-top check-part early-part early-top check-vt-part check-vt-top"
+	@echo "Bench:     bench-part bench-top"
+	@echo "Sign-off:  signoff (every level rebuilt, then every item), signoff-summary (last statuses)"
+	@echo "Groups:    signoff-top flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist"
 	@echo "CI:        ci"
-	@echo "Options:   BUILD=$(BUILD) THREADS=$(THREADS)"
+	@echo "Items:"
+	@echo "$(SIGNOFF_ITEMS)" | fmt -w 90 | sed 's/^/           /'
+	@echo "Options:   BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) SIGNOFF_REVISIONS=$(SIGNOFF_REVISIONS)"
+	@echo "           CHECK_CPUS=$(CHECK_CPUS) CHECK_THREADS=$(CHECK_THREADS) CHECK_REBUILD=$(CHECK_REBUILD)"
+	@echo "           CHECK_TOP_BUILD=$(CHECK_TOP_BUILD) CHECK_PART_BUILD=$(CHECK_PART_BUILD) CHECK_PART=$(CHECK_PART)"
 
 #==============================================================================
 # Sources
@@ -164,6 +169,104 @@ eq-top: $(EQ_TOP_DIR)/passed
 # Checks
 #==============================================================================
 
+# ---- layouts under check ----
+# The whole runs and the own checks read the layouts in the folders named
+# here, as the sign-off configurations name them: the top's build folder, the
+# partition's synthesis build folder and the partition's layout folder. By
+# default these are the folders that make builds. A check run alone reads
+# them as they stand. With CHECK_REBUILD=1, which make signoff sets, each
+# check first rebuilds every stage whose inputs changed, so the folders must
+# then be left at their defaults.
+CHECK_TOP_BUILD       ?= $(BUILD)
+CHECK_PART_BUILD      ?= $(BUILD)
+CHECK_PART            ?= $(PART_BUILD)
+CHECK_PART_LAYOUT     ?= $(CHECK_PART)/tfo_part
+CHECK_TOP_LAYOUT      ?= $(CHECK_TOP_BUILD)/flow_layout/tfo_top
+CHECK_PART_SYNTH       = $(CHECK_PART_BUILD)/tfo_part/synth
+CHECK_TOP_SYNTH        = $(CHECK_TOP_BUILD)/tfo_top/synth
+CHECK_PART_RESULTS     = $(CHECK_PART_LAYOUT)/results/asap7/tfo_part/base
+CHECK_TOP_RESULTS      = $(CHECK_TOP_LAYOUT)/results/asap7/tfo_top/base
+CHECK_TOP_NETLIST      = $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_TOP_SPEF         = $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_TOP_FINAL_DEF    = $(CHECK_TOP_LAYOUT)/tfo_top_final.def
+CHECK_TOP_GDS          = $(CHECK_TOP_RESULTS)/6_final.gds
+CHECK_TOP_SCAN_CHAINS  = $(CHECK_TOP_LAYOUT)/scan_chains.txt
+CHECK_REBUILD         ?= 0
+CHECKS_OUT            ?= $(BUILD)/checks_power
+CHECK_SIMS_DIR        ?= $(BUILD)/checks_sims
+CHECK_CPUS            ?=
+CHECK_THREADS         ?= 4
+CHECK_PIN              = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS),)
+
+rebuilt = $(if $(filter 1,$(CHECK_REBUILD)),$(1))
+
+# Every stage log of a layout, floorplan to final report
+LAYOUT_STAGE_LOGS = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+                    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+                    4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_1_merge 6_report
+CHECK_PART_LAYOUT_LOGS = $(LAYOUT_STAGE_LOGS:%=$(CHECK_PART_LAYOUT)/logs/asap7/tfo_part/base/%.log)
+CHECK_TOP_LAYOUT_LOGS  = $(LAYOUT_STAGE_LOGS:%=$(CHECK_TOP_LAYOUT)/logs/asap7/tfo_top/base/%.log)
+
+# ---- item status ----
+# Each sign-off item writes one line to its status file, PASS or FAIL with
+# its key figure, and its whole output to a log beside it.
+SIGNOFF_SUMMARY ?= $(BUILD)/signoff_summary
+comma            = ,
+
+# $(call item_run,COMMAND,VERDICT)
+# The item passes when COMMAND exits 0 and the last line that matches
+# VERDICT says PASS. That line, less the script's name, verdict and report
+# path, is the figure.
+define item_run
+@mkdir -p $(@D)
+@rm -f $@; \
+    ( $(1) ) > $(@:.status=.log) 2>&1; code=$$?; \
+    line=$$(grep -E '$(2)' $(@:.status=.log) | tail -n 1); \
+    figure=$$(echo "$$line" | sed -E -e 's/^[A-Za-z_]+:? (PASS|FAIL):? //' -e 's| \(/[^ ]*\)$$||'); \
+    verdict=FAIL; \
+    if echo "$$line" | grep -qw PASS; then \
+        if [ $$code -eq 0 ]; then verdict=PASS; else figure="$$figure, but exit $$code"; fi; \
+    fi; \
+    [ -n "$$line" ] || figure="no verdict, exit $$code, see $(@:.status=.log)"; \
+    echo "$$verdict $$figure" > $@; \
+    echo "$(notdir $(@:.status=)): $$verdict $$figure"
+endef
+
+# $(call item_line,LOG,CHECK)
+# One check's line of a floorplan check's log
+define item_line
+@rm -f $@; \
+    line=$$(grep -E '^(pass|FAIL) +$(2) ' $(1) 2>/dev/null | head -n 1); \
+    case "$$line" in pass*) verdict=PASS;; *) verdict=FAIL;; esac; \
+    figure=$$(echo "$$line" | sed -E 's/^(pass|FAIL) +$(2) +//'); \
+    echo "$$verdict $${figure:-no $(2) line in $(1)}" > $@; \
+    echo "$(notdir $(@:.status=)): $$(cat $@)"
+endef
+
+# $(call item_files,WHAT,FILES)
+define item_files
+@mkdir -p $(@D)
+@rm -f $@; \
+    missing=$$(for file in $(2); do [ -s $$file ] || echo $$file; done); \
+    if [ -z "$$missing" ]; then echo "PASS $(1)"; \
+    else echo "FAIL $$(echo "$$missing" | wc -l) of $(words $(2)) files missing, first $$(echo "$$missing" | head -n 1)"; fi > $@; \
+    echo "$(notdir $(@:.status=)): $$(cat $@)"
+endef
+
+# $(call item_logs,LOGS)
+# A log that is missing or can't be read counts as a finding.
+define item_logs
+@mkdir -p $(@D)
+@rm -f $@; \
+    $(CHECK_PIN) python3 tools/check_logs.py $(1) > $(@:.status=.log) 2>&1; code=$$?; \
+    logs=$$(grep -c '^check_logs: PASS' $(@:.status=.log)); \
+    first=$$(grep -v '^check_logs: PASS' $(@:.status=.log) | head -n 1 | sed 's|^[^ ]*/||'); \
+    if [ $$code -eq 0 ] && [ $$logs -eq $(words $(1)) ]; then echo "PASS $$logs logs, no finding"; \
+    else echo "FAIL $$(($(words $(1)) - logs)) of $(words $(1)) logs with findings, first $${first:-none}"; fi > $@; \
+    echo "$(notdir $(@:.status=)): $$(cat $@)"
+endef
+
+# ---- continuous integration ----
 check-part: check-placed-part check-logs-part check-floorplan-part check-vt-part
 
 check-placed-part: place-part $(PART_CHECK_DIR)/func.log $(PART_CHECK_DIR)/shift.log
@@ -182,38 +285,90 @@ check-vt-part: synth-part
 check-vt-top: synth-top
 	@python3 scripts/vt_share.py $(TOP_NETLIST) --level tfo_top
 
+# ---- routed levels ----
+# The floorplan check reads the routed DEF. There it also holds a partition
+# to its routed utilization, and the top to its channel widths, which are
+# items of their own as well.
+VT_VERDICT        = ^vt_share: (PASS|FAIL)
+FLOORPLAN_VERDICT = ^FLOORPLAN (PASS|FAIL)
+BASE_PINS        ?= runs/pins/tfo_top_base.pins
+
+$(SIGNOFF_SUMMARY)/own-vt-part-synth.status: FORCE $(call rebuilt,synth-part)
+	$(call item_run,$(CHECK_PIN) python3 scripts/vt_share.py $(CHECK_PART_SYNTH)/tfo_part.v --level tfo_part,$(VT_VERDICT))
+
+$(SIGNOFF_SUMMARY)/own-vt-top-synth.status: FORCE $(call rebuilt,synth-top)
+	$(call item_run,$(CHECK_PIN) python3 scripts/vt_share.py $(CHECK_TOP_SYNTH)/tfo_top.v --level tfo_top,$(VT_VERDICT))
+
+$(SIGNOFF_SUMMARY)/own-vt-part-routed.status: FORCE $(call rebuilt,layout-part-full)
+	$(call item_run,$(CHECK_PIN) python3 scripts/vt_share.py $(CHECK_PART_RESULTS)/6_final.v --level tfo_part,$(VT_VERDICT))
+
+$(SIGNOFF_SUMMARY)/own-vt-top-routed-%.status:
+	$(call item_run,$(CHECK_PIN) python3 scripts/vt_share.py $(REVISION_NETLIST) --level $(REVISION_NAME),$(VT_VERDICT))
+
+ROUTED_FLOORPLAN_PART = --routed --def $(CHECK_PART_RESULTS)/6_final.def \
+    --floorplan $(CHECK_PART_LAYOUT)/floorplan/floorplan.json \
+    --settings flow/tfo_part/config.mk $(CHECK_PART_LAYOUT)/floorplan/floorplan.mk \
+    --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(PART_MACRO_LEFS)
+ROUTED_FLOORPLAN_TOP = --routed --def $(REVISION_FINAL_DEF) \
+    --floorplan $(REVISION_LAYOUT)/floorplan/floorplan.json \
+    --settings flow/$(REVISION_NAME)/config.mk $(REVISION_LAYOUT)/floorplan/floorplan.mk \
+    --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(TOP_MACRO_LEFS) $(CHECK_PART)/views/tfo_part.lef \
+    --abstract $(CHECK_PART)/views/tfo_part.lef
+
+$(SIGNOFF_SUMMARY)/own-floorplan-part.status: FORCE $(call rebuilt,layout-part-full)
+	$(call item_run,$(CHECK_PIN) python3 scripts/check_floorplan.py $(ROUTED_FLOORPLAN_PART),$(FLOORPLAN_VERDICT))
+
+$(SIGNOFF_SUMMARY)/own-util-part.status: $(SIGNOFF_SUMMARY)/own-floorplan-part.status FORCE
+	$(call item_line,$(SIGNOFF_SUMMARY)/own-floorplan-part.log,utilization)
+
+$(SIGNOFF_SUMMARY)/own-floorplan-top-%.status:
+	$(call item_run,$(CHECK_PIN) python3 scripts/check_floorplan.py $(ROUTED_FLOORPLAN_TOP),$(FLOORPLAN_VERDICT))
+
+$(SIGNOFF_SUMMARY)/own-channels-top-%.status:
+	$(call item_line,$(SIGNOFF_SUMMARY)/own-floorplan-top-$*.log,channels)
+
+# North, south and west pins must stay where the base has them, and east
+# pins keep their order and spacing.
+$(SIGNOFF_SUMMARY)/own-pins-top-%.status:
+	$(call item_run,$(CHECK_PIN) python3 scripts/pin_compare.py $(BASE_PINS) $(REVISION_FINAL_DEF),^pin_compare: (PASS|FAIL))
+
+$(SIGNOFF_SUMMARY)/own-logs-part.status: FORCE $(call rebuilt,layout-part-full)
+	$(call item_logs,$(CHECK_PART_SYNTH)/run/synth.log $(CHECK_PART_LAYOUT_LOGS))
+
+$(SIGNOFF_SUMMARY)/own-logs-top-%.status:
+	$(call item_logs,$(CHECK_TOP_SYNTH)/run/synth.log $(REVISION_LOGS))
+
 #==============================================================================
 # Netlist simulations
 #==============================================================================
 
-# Both simulations read the routed netlists of the layout folders named here,
-# so a layout made in another folder is checked by the same command.
-CHECK_PART_LAYOUT       ?= $(PART_LAYOUT)
-CHECK_TOP_LAYOUT        ?= $(TOP_LAYOUT)
-CHECK_SIMS_PART_NETLIST ?= $(CHECK_PART_LAYOUT)/results/asap7/tfo_part/base/6_final.v
-CHECK_SIMS_TOP_NETLIST  ?= $(CHECK_TOP_LAYOUT)/results/asap7/tfo_top/base/6_final.v
-CHECK_SIMS_DIR          ?= $(BUILD)/checks_sims
-CHECK_SIMS_CHAINS        = $(CHECK_SIMS_DIR)/scan_shift/tfo_top_chains.txt
+# Both simulations read the routed netlists of the revision and of the
+# partition. The top's chain file is traced again on every run from both
+# netlists and both stitches' chain files.
+SIMS_OUT    = $(CHECK_SIMS_DIR)/$(REVISION_NAME)
+SCAN_CHAINS = $(SIMS_OUT)/scan_shift/tfo_top_chains.txt
+SCAN_SHIFT  = $(CHECK_PIN) python3 scripts/top_chains.py \
+                  --top-netlist $(REVISION_NETLIST) --top-chains $(REVISION_SCAN_CHAINS) \
+                  --part-netlist $(CHECK_PART_RESULTS)/6_final.v --part-chains $(CHECK_PART_LAYOUT)/scan_chains.txt \
+                  --out $(SCAN_CHAINS) \
+              && SIM_TOOL=$(SIM_TOOL) $(CHECK_PIN) python3 scripts/scan_shift_sim.py --top tfo_top --chains $(SCAN_CHAINS) \
+                  --netlist $(REVISION_NETLIST) --netlist $(CHECK_PART_RESULTS)/6_final.v \
+                  --out $(SIMS_OUT)/scan_shift
+RESET_SIM   = SIM_TOOL=$(SIM_TOOL) $(CHECK_PIN) python3 scripts/reset_sim.py \
+                  --netlist $(REVISION_NETLIST) --netlist $(CHECK_PART_RESULTS)/6_final.v \
+                  --out $(SIMS_OUT)/reset_sim
 
-.PHONY: scan-shift-top reset-sim-netlist
+$(SIGNOFF_SUMMARY)/own-scan-shift-%.status:
+	$(call item_run,$(SCAN_SHIFT),^(top_chains|scan_shift_sim): (PASS|FAIL))
 
-# The top's chain file is traced again on every run from both netlists and
-# both stitches' chain files.
-scan-shift-top:
-	@python3 scripts/top_chains.py --top-netlist $(CHECK_SIMS_TOP_NETLIST) --top-chains $(CHECK_TOP_LAYOUT)/scan_chains.txt \
-	    --part-netlist $(CHECK_SIMS_PART_NETLIST) --part-chains $(CHECK_PART_LAYOUT)/scan_chains.txt \
-	    --out $(CHECK_SIMS_CHAINS)
-	@SIM_TOOL=$(SIM_TOOL) python3 scripts/scan_shift_sim.py --top tfo_top --chains $(CHECK_SIMS_CHAINS) \
-	    --netlist $(CHECK_SIMS_TOP_NETLIST) --netlist $(CHECK_SIMS_PART_NETLIST) --out $(CHECK_SIMS_DIR)/scan_shift
-
-reset-sim-netlist:
-	@SIM_TOOL=$(SIM_TOOL) python3 scripts/reset_sim.py --netlist $(CHECK_SIMS_TOP_NETLIST) --netlist $(CHECK_SIMS_PART_NETLIST) \
-	    --out $(CHECK_SIMS_DIR)/reset_sim
+$(SIGNOFF_SUMMARY)/own-reset-sim-%.status:
+	$(call item_run,$(RESET_SIM),^reset_sim: (PASS|FAIL))
 
 #==============================================================================
 # Sign-off
 #==============================================================================
 
+# ---- bench and early runs ----
 # Every run gets its own folder. The configurations find the build folder
 # through their variable 'build'.
 SIGNOFF = signoff run -D build=$(BUILD) -j $(THREADS)
@@ -233,43 +388,158 @@ early-part: place-part
 early-top: synth-top
 	$(SIGNOFF) signoff/tfo_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/tfo_top.early
 
-# The whole runs read the layouts that the layout include builds, and the
-# top names the partition's whole run for its levels check.
-signoff-part:
-	$(SIGNOFF) -D part=$(PART_BUILD) signoff/tfo_part.toml --out $(BUILD)/signoff/tfo_part
+# ---- whole runs ----
+# One whole run per level and revision, each in its own folder. A recording
+# run passes SIGNOFF_FLAGS=--record. The top's run names the partition's
+# run for its levels check.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_WHOLE    = signoff run $(SIGNOFF_FLAGS) -j $(THREADS)
+SIGNOFF_VERDICT  = ^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)
 
-signoff-top: signoff-part
-	$(SIGNOFF) -D part=$(PART_BUILD) -D part_report=$(BUILD)/signoff/tfo_part/report.json \
-	    signoff/tfo_top.toml --out $(BUILD)/signoff/tfo_top
+PART_WHOLE_OUT   = $(BUILD)/signoff/tfo_part.full
+PART_REPORT      = $(PART_WHOLE_OUT)/report.json
+SIGNOFF_PART_RUN = $(SIGNOFF_WHOLE) -D build=$(CHECK_PART_BUILD) -D part=$(CHECK_PART) \
+                   signoff/tfo_part.toml --out $(PART_WHOLE_OUT)
+SIGNOFF_TOP_RUN  = $(SIGNOFF_WHOLE) -D build=$(CHECK_TOP_BUILD) -D part=$(CHECK_PART) -D part_report=$(PART_REPORT) \
+                   $(REVISION_CONFIG) --out $(BUILD)/signoff/$(REVISION_NAME).full
 
-signoff: signoff-top
+$(SIGNOFF_SUMMARY)/signoff-part.status: FORCE $(call rebuilt,layout-part-full)
+	$(call item_run,$(SIGNOFF_PART_RUN),$(SIGNOFF_VERDICT))
+
+$(SIGNOFF_SUMMARY)/signoff-top-%.status:
+	$(call item_run,$(SIGNOFF_TOP_RUN),$(SIGNOFF_VERDICT))
+
+# ---- built levels ----
+PART_BUILT = $(addprefix $(CHECK_PART_RESULTS)/6_final.,def v spef) $(CHECK_PART)/tfo_part.gds \
+             $(addprefix $(CHECK_PART)/views/tfo_part,.lef _slow.lib _typical.lib _fast.lib)
+TOP_BUILT  = $(REVISION_FINAL_DEF) $(REVISION_NETLIST) $(REVISION_SPEF) $(REVISION_GDS)
+
+$(SIGNOFF_SUMMARY)/build-part.status: FORCE $(call rebuilt,layout-part-full)
+	$(call item_files,routed DEF$(comma) netlist$(comma) parasitics$(comma) GDS and views in $(CHECK_PART),$(PART_BUILT))
+
+$(SIGNOFF_SUMMARY)/build-top-%.status:
+	$(call item_files,routed DEF$(comma) netlist$(comma) parasitics and GDS in $(REVISION_LAYOUT),$(TOP_BUILT))
+
+# ---- items ----
+# The partition's items come first, then the top's. Each revision of the top
+# adds its own items, named with the revision, by one call:
+#   $(call top_revision,REVISION,PREFIX,CONFIG,LAYOUT_TARGET)
+# PREFIX names the revision's files: PREFIX_LAYOUT is its layout folder,
+# which holds floorplan/, and PREFIX_NETLIST, PREFIX_SPEF, PREFIX_FINAL_DEF,
+# PREFIX_GDS, PREFIX_SCAN_CHAINS and PREFIX_LAYOUT_LOGS are its routed
+# netlist, parasitics, DEF, GDS, chain file and stage logs.
+PART_ITEMS = build-part signoff-part own-vt-part-synth own-vt-part-routed own-floorplan-part \
+             own-util-part own-logs-part
+TOP_ITEMS := own-vt-top-synth
+TOP_REVISION_ITEMS = build-top signoff-top \
+                     own-flat-func-slow own-flat-func-fast own-flat-shift-slow own-flat-shift-fast \
+                     own-skew-func-slow own-skew-func-fast own-skew-shift-slow own-skew-shift-fast \
+                     own-idle-power own-scan-shift own-reset-sim own-vt-top-routed \
+                     own-floorplan-top own-channels-top own-pins-top own-logs-top
+
+# With make -j, the partition's whole run may go while the top is laid out,
+# and own checks may go beside either whole run. Whole runs never overlap:
+# each revision's run waits for the one before it, the first for the
+# partition's, whose report it reads.
+WHOLE_RUN_BEFORE := $(SIGNOFF_SUMMARY)/signoff-part.status
+
+define top_revision
+$(1)_STATUS = $(TOP_REVISION_ITEMS:%=$(SIGNOFF_SUMMARY)/%-$(1).status)
+TOP_ITEMS += $(TOP_REVISION_ITEMS:%=%-$(1))
+$$($(1)_STATUS): FORCE $(call rebuilt,layout-part-full $(4))
+$$($(1)_STATUS): private REVISION_NAME        = $(basename $(notdir $(3)))
+$$($(1)_STATUS): private REVISION_CONFIG      = $(3)
+$$($(1)_STATUS): private REVISION_LAYOUT      = $$($(2)_LAYOUT)
+$$($(1)_STATUS): private REVISION_NETLIST     = $$($(2)_NETLIST)
+$$($(1)_STATUS): private REVISION_SPEF        = $$($(2)_SPEF)
+$$($(1)_STATUS): private REVISION_FINAL_DEF   = $$($(2)_FINAL_DEF)
+$$($(1)_STATUS): private REVISION_GDS         = $$($(2)_GDS)
+$$($(1)_STATUS): private REVISION_SCAN_CHAINS = $$($(2)_SCAN_CHAINS)
+$$($(1)_STATUS): private REVISION_LOGS        = $$($(2)_LAYOUT_LOGS)
+$(SIGNOFF_SUMMARY)/signoff-top-$(1).status: $(WHOLE_RUN_BEFORE)
+$(SIGNOFF_SUMMARY)/own-channels-top-$(1).status: $(SIGNOFF_SUMMARY)/own-floorplan-top-$(1).status
+$(SIGNOFF_SUMMARY)/own-idle-power-$(1).status: $(CHECKS_OUT)/tfo_part.power
+WHOLE_RUN_BEFORE := $(SIGNOFF_SUMMARY)/signoff-top-$(1).status
+endef
+
+$(eval $(call top_revision,base,CHECK_TOP,signoff/tfo_top.toml,layout-top-full))
+
+# The narrowed revision's items exist once its layout include does, and
+# join the run when SIGNOFF_REVISIONS names it. Its flow starts from the
+# base's routed database, so it has no floorplan stages.
+SIGNOFF_REVISIONS ?= base
+ifneq ($(and $(wildcard flow/narrow.mk),$(filter narrow,$(SIGNOFF_REVISIONS))),)
+CHECK_NARROW_LAYOUT      = $(NARROW_LAYOUT)
+CHECK_NARROW_NETLIST     = $(NARROW_RESULTS)/6_final.v
+CHECK_NARROW_SPEF        = $(NARROW_RESULTS)/6_final.spef
+CHECK_NARROW_FINAL_DEF   = $(NARROW_FINAL_DEF)
+CHECK_NARROW_GDS         = $(NARROW_GDS)
+CHECK_NARROW_SCAN_CHAINS = $(NARROW_LAYOUT)/scan_chains.txt
+CHECK_NARROW_LAYOUT_LOGS = $(addprefix $(NARROW_LOGS)/,2_narrow.log $(addsuffix .log,$(filter-out 2_%,$(LAYOUT_STAGE_LOGS))))
+$(eval $(call top_revision,narrow,CHECK_NARROW,signoff/tfo_top_narrow.toml,layout-top-narrow))
+endif
+
+SIGNOFF_ITEMS = $(PART_ITEMS) $(TOP_ITEMS)
+
+# ---- files written beside their targets ----
+# Under make -j, a file that a rule writes beside its target is looked for
+# while that rule still runs, and make stops for want of a rule. These rules
+# name the files' makers.
+$(addprefix $(PART_VIEWS)/tfo_part_,slow.lib typical.lib fast.lib): $(PART_VIEWS)/tfo_part.lef ;
+$(TOP_LAYOUT)/floorplan/floorplan.json: $(TOP_LAYOUT)/floorplan/floorplan.mk ;
+$(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/finish.done ;
+
+# ---- sign-off ----
+# Every item runs, whatever failed before it, so one run lists every
+# failure. An item whose input failed to build leaves no status, and fails
+# in the summary.
+.PHONY: signoff signoff-summary $(SIGNOFF_ITEMS)
+
+signoff:
+	@rm -rf $(SIGNOFF_SUMMARY)
+	@$(MAKE) --no-print-directory -k CHECK_REBUILD=1 $(SIGNOFF_ITEMS:%=$(SIGNOFF_SUMMARY)/%.status) || true
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-summary:
+	@mkdir -p $(SIGNOFF_SUMMARY)
+	@for item in $(SIGNOFF_ITEMS); do \
+	    status=$$(head -n 1 $(SIGNOFF_SUMMARY)/$$item.status 2>/dev/null); \
+	    printf '%-28s %s\n' $$item "$${status:-FAIL no status: not run, or an input failed to build}"; \
+	done > $(SIGNOFF_SUMMARY)/summary.txt
+	@echo "==== sign-off items ($(SIGNOFF_SUMMARY))"
+	@cat $(SIGNOFF_SUMMARY)/summary.txt
+	@passed=$$(awk '$$2 == "PASS"' $(SIGNOFF_SUMMARY)/summary.txt | wc -l); \
+	    failed=$$(awk '$$2 != "PASS"' $(SIGNOFF_SUMMARY)/summary.txt | wc -l); \
+	    echo "==== $$passed passed, $$failed failed"; \
+	    [ $$failed -eq 0 ]
+
+# An item alone exits on its status.
+$(SIGNOFF_ITEMS): %: $(SIGNOFF_SUMMARY)/%.status
+	@grep -q '^PASS' $<
+
+# Groups of the base revision
+.PHONY: signoff-top flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist
+signoff-top: signoff-top-base
+flat-timing: $(addsuffix -base,$(addprefix own-flat-,func-slow func-fast shift-slow shift-fast))
+clock-skew: $(addsuffix -base,$(addprefix own-skew-,func-slow func-fast shift-slow shift-fast))
+idle-power: own-idle-power-base
+scan-shift-top: own-scan-shift-base
+reset-sim-netlist: own-reset-sim-base
 
 #==============================================================================
 # Idle power, flat timing and skew
 #==============================================================================
 
-# The routed layouts are named as the sign-off configurations name them: the
-# top's build folder, the partition's synthesis build folder and the
-# partition's layout folder. CHECK_CPUS pins every run to a CPU list.
-CHECK_TOP_BUILD   ?= $(BUILD)
-CHECK_PART_BUILD  ?= $(BUILD)
-CHECK_PART        ?= $(PART_BUILD)
-CHECKS_OUT        ?= $(BUILD)/checks_power
-CHECK_CPUS        ?=
-CHECK_THREADS     ?= 4
-CHECK_PIN          = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS),)
-
-.PHONY: idle-power flat-timing clock-skew
-
 # ---- idle power ----
 # The power check runs over the workload's loaded and idle windows at each
 # level, two runs at a time. The partition's run measures one of its copies,
-# which counts four times. The top's runs name that run as the partition's
-# report, so that they need no whole sign-off of the partition. They then
-# count the partitions at no power, which the ratio leaves out anyway.
+# which counts four times, and serves every revision. The top's runs name
+# that run as the partition's report, so that they need no whole sign-off
+# of the partition. They then count the partitions at no power, which the
+# ratio leaves out anyway.
 POWER_RUN   = $(CHECK_PIN) signoff run --only power -j 2
 POWER_PART  = $(POWER_RUN) signoff/tfo_part.toml -D build=$(CHECK_PART_BUILD) -D part=$(CHECK_PART)
-POWER_TOP   = $(POWER_RUN) signoff/tfo_top.toml -D build=$(CHECK_TOP_BUILD) -D part=$(CHECK_PART) \
+POWER_TOP   = $(POWER_RUN) $(REVISION_CONFIG) -D build=$(CHECK_TOP_BUILD) -D part=$(CHECK_PART) \
               -D part_report=$(CHECKS_OUT)/tfo_part.load/report.json
 IDLE_WINDOW = -D power_from=idle_start_ns -D power_to=idle_end_ns
 
@@ -283,58 +553,53 @@ define power_pair
   [ $$load -eq 0 ] && [ $$idle -eq 0 ]; }
 endef
 
-idle-power:
+# A failed partition run is left for the ratio to find in its report.
+$(CHECKS_OUT)/tfo_part.power: FORCE $(call rebuilt,layout-part-full)
 	@mkdir -p $(CHECKS_OUT)
-	@status=0; \
-	$(call power_pair,tfo_part,$(POWER_PART)) || status=1; \
-	$(call power_pair,tfo_top,$(POWER_TOP)) || status=1; \
-	python3 scripts/idle_power.py \
-	    --load $(CHECKS_OUT)/tfo_top.load --load '$(CHECKS_OUT)/tfo_part.load*4' \
-	    --idle $(CHECKS_OUT)/tfo_top.idle --idle '$(CHECKS_OUT)/tfo_part.idle*4' \
-	    > $(CHECKS_OUT)/idle_power.txt || status=1; \
-	cat $(CHECKS_OUT)/idle_power.txt; exit $$status
+	@$(call power_pair,tfo_part,$(POWER_PART)) > $@ 2>&1 || true
+
+IDLE_POWER = cat $(CHECKS_OUT)/tfo_part.power; \
+             $(call power_pair,$(REVISION_NAME),$(POWER_TOP)); \
+             python3 scripts/idle_power.py \
+                 --load $(CHECKS_OUT)/$(REVISION_NAME).load --load '$(CHECKS_OUT)/tfo_part.load*4' \
+                 --idle $(CHECKS_OUT)/$(REVISION_NAME).idle --idle '$(CHECKS_OUT)/tfo_part.idle*4'
+
+$(SIGNOFF_SUMMARY)/own-idle-power-%.status:
+	$(call item_run,$(IDLE_POWER),^idle_power: (PASS|FAIL))
 
 # ---- flat timing and skew ----
 # Both levels' routed netlists and parasitics, the partition's read into each
-# of its copies, in one session per mode and corner.
-CHECK_TOP_RESULTS  = $(CHECK_TOP_BUILD)/flow_layout/tfo_top/results/asap7/tfo_top/base
-CHECK_PART_RESULTS = $(CHECK_PART)/tfo_part/results/asap7/tfo_part/base
-CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
-CHECK_TOP_SPEF     ?= $(CHECK_TOP_RESULTS)/6_final.spef
-CHECK_PART_NETLIST ?= $(CHECK_PART_RESULTS)/6_final.v
-CHECK_PART_SPEF    ?= $(CHECK_PART_RESULTS)/6_final.spef
+# of its copies, in one session per mode and corner. Setup is timed at the
+# slow corner and hold at the fast one.
 CHECK_MACRO_LIBS   = $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
 CHECK_SDC_DIR     ?= flow/constraints
 SKEW_LIMIT_PS     ?= 100
+FLAT_OUT           = $(CHECKS_OUT)/$(REVISION_NAME).flat
+item_mode          = $(word 1,$(subst -, ,$*))
+item_corner        = $(word 2,$(subst -, ,$*))
 
-# $(call flat_session,SCRIPT,MODE,CORNER,LOG)
+# $(call flat_session,SCRIPT,MODE,CORNER)
 define flat_session
-{ env FLAT_LIBS="$(if $(filter slow,$(3)),$(LAYOUT_SLOW_LIBS),$(LAYOUT_FAST_LIBS)) $(CHECK_MACRO_LIBS)" \
-      FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_SDC=$(CHECK_SDC_DIR)/tfo_top_$(2).sdc \
-      FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
-      FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF=$(CHECK_PART_SPEF) \
-      FLAT_REPORT=$(CHECKS_OUT)/flat SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
-      $(CHECK_PIN) $(call run_layout,$(1),$(4)); \
-  grep -h -E '^(flat_timing|clock_skew): (PASS|FAIL)' $(4) || echo "$(notdir $(1)): FAIL: no verdict in $(4)"; \
-  grep -q -E '^(flat_timing|clock_skew): PASS' $(4); }
+log=$(FLAT_OUT)/$(basename $(notdir $(1)))_$(2)_$(3).log; \
+mkdir -p $(FLAT_OUT); \
+env FLAT_LIBS="$(if $(filter slow,$(3)),$(LAYOUT_SLOW_LIBS),$(LAYOUT_FAST_LIBS)) $(CHECK_MACRO_LIBS)" \
+    FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_SDC=$(CHECK_SDC_DIR)/tfo_top_$(2).sdc \
+    FLAT_TOP_NETLIST=$(REVISION_NETLIST) FLAT_TOP_SPEF=$(REVISION_SPEF) \
+    FLAT_PART_NETLIST=$(CHECK_PART_RESULTS)/6_final.v FLAT_PART_SPEF=$(CHECK_PART_RESULTS)/6_final.spef \
+    FLAT_REPORT=$(FLAT_OUT) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+    $(CHECK_PIN) $(call run_layout,$(1),$$log); \
+code=$$?; \
+grep -h -E '^(flat_timing|clock_skew): (PASS|FAIL)' $$log || echo "$(basename $(notdir $(1))): FAIL: no verdict in $$log"; \
+exit $$code
 endef
 
-flat-timing clock-skew: THREADS = $(CHECK_THREADS)
+$(SIGNOFF_SUMMARY)/own-flat-%.status $(SIGNOFF_SUMMARY)/own-skew-%.status: private THREADS = $(CHECK_THREADS)
 
-flat-timing:
-	@mkdir -p $(CHECKS_OUT)/flat
-	@status=0; \
-	for mode in func shift; do \
-	    $(call flat_session,scripts/flat_timing.tcl,$$mode,slow,$(CHECKS_OUT)/flat/timing_$${mode}_slow.log) || status=1; \
-	    $(call flat_session,scripts/flat_timing.tcl,$$mode,fast,$(CHECKS_OUT)/flat/timing_$${mode}_fast.log) || status=1; \
-	done; exit $$status
+$(SIGNOFF_SUMMARY)/own-flat-%.status:
+	$(call item_run,$(call flat_session,scripts/flat_timing.tcl,$(item_mode),$(item_corner)),^flat_timing: (PASS|FAIL))
 
-clock-skew:
-	@mkdir -p $(CHECKS_OUT)/flat
-	@status=0; \
-	$(call flat_session,scripts/clock_skew.tcl,func,slow,$(CHECKS_OUT)/flat/skew_func_slow.log) || status=1; \
-	$(call flat_session,scripts/clock_skew.tcl,func,fast,$(CHECKS_OUT)/flat/skew_func_fast.log) || status=1; \
-	exit $$status
+$(SIGNOFF_SUMMARY)/own-skew-%.status:
+	$(call item_run,$(call flat_session,scripts/clock_skew.tcl,$(item_mode),$(item_corner)),^clock_skew: (PASS|FAIL))
 
 #==============================================================================
 # Continuous integration

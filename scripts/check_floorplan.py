@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# check_floorplan.py: placed design against floorplan and scan targets
+# check_floorplan.py: placed or routed design against floorplan targets
 # -----------------------------------------------------------------------------
-"""Holds a placed DEF and the flow's settings to the floorplan's targets.
+"""Holds a placed or routed DEF and the flow's settings to the floorplan.
 
 Checks outline, utilization, keep-outs, pin sides and order, macro
 orientation, scan chains, the scan enable tree and routing layers. Prints
@@ -14,7 +14,8 @@ import os
 import re
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan"))
+FLOW_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
+sys.path.insert(0, os.path.join(FLOW_DIR, "floorplan"))
 import lef  # noqa: E402
 
 UTIL_FLOOR       = 0.8
@@ -22,6 +23,7 @@ CHAIN_SPREAD     = 0.10
 EDGE_TOLERANCE   = 0.5
 PIN_FACING_ROOM  = 10.0
 CHANNEL_LIMIT    = 12.0
+ROUTED_BAND      = 0.03
 
 # place_macro puts a block's pins on their tracks, which moves it by up to
 # half a track pitch of the upper layers.
@@ -120,6 +122,12 @@ def read_make(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
+            # A revision's settings include the base's from the flow folder.
+            # Other includes, such as the floorplan's, are given as settings.
+            match = re.match(r"\s*-?include\s+\$\(FLOW_DIR\)(\S+)\s*$", line)
+            if match:
+                settings.update(read_make(FLOW_DIR + match.group(1)))
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip()
@@ -132,11 +140,15 @@ def read_make(path):
 class Checks:
     def __init__(self):
         self.failures = 0
+        self.count = 0
+        self.first = None
 
     def report(self, name, passed, detail):
         print(f"{'pass' if passed else 'FAIL'}  {name:<22} {detail}")
+        self.count += 1
         if not passed:
             self.failures += 1
+            self.first = self.first or name
 
 
 def footprint(component, library):
@@ -177,16 +189,26 @@ def standard_cells(design, library):
         yield name, component, macro
 
 
-def check_utilization(checks, design, plan, library):
+def check_utilization(checks, design, plan, library, routed):
     site = next(iter(library.sites.values()))
     row_area = sum((x2 - x1) * site.height for x1, _, x2 in design.rows)
     cell_area = sum(macro.area for _, _, macro in standard_cells(design, library))
     util = cell_area / row_area if row_area else 0.0
+    target = plan["routed_util_target"]
+
+    # A routed partition is held to its target within the band. A top has
+    # no such target, and a placed design has yet to grow by the tree and
+    # the repairs.
+    if routed and plan["level"] == "partition":
+        low, high = target - ROUTED_BAND, target + ROUTED_BAND
+        checks.report("utilization", low <= util <= high,
+                      f"{100 * util:.1f} % of the rows, routed target {100 * target:.0f} % "
+                      f"within {100 * ROUTED_BAND:.0f} points")
+        return
     low = UTIL_FLOOR * plan["placement_util_target"]
-    high = plan["routed_util_target"]
-    checks.report("utilization", low <= util <= high,
+    checks.report("utilization", low <= util <= target,
                   f"{100 * util:.1f} % of the rows (first placement planned near "
-                  f"{100 * plan['placement_util_target']:.1f} %, routed target {100 * high:.0f} %)")
+                  f"{100 * plan['placement_util_target']:.1f} %, routed target {100 * target:.0f} %)")
 
 
 def check_keepouts(checks, design, plan, library):
@@ -496,12 +518,13 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="the flow's settings (make files)")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--abstract", help="the partition's abstract LEF")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed")
     args = parser.parse_args()
 
     for path in [args.def_file, args.floorplan] + args.settings + args.lef + ([args.abstract] if args.abstract else []):
         if not os.path.isfile(path):
             print(f"FAIL  inputs                 {path} is missing")
-            print("FLOORPLAN FAIL")
+            print(f"FLOORPLAN FAIL: {path} is missing")
             return 1
 
     with open(args.floorplan) as handle:
@@ -517,14 +540,18 @@ def main():
     print(f"check_floorplan: {plan['design']} ({plan['level']}) from {args.def_file}")
     checks = Checks()
     check_outline(checks, design, plan)
-    check_utilization(checks, design, plan, library)
+    check_utilization(checks, design, plan, library, args.routed)
     check_keepouts(checks, design, plan, library)
     check_pins(checks, design, plan)
     check_macros(checks, design, plan, library)
     check_scan(checks, design, plan, library)
     check_layers(checks, design, plan, settings, args.abstract, library)
 
-    print("FLOORPLAN PASS" if checks.failures == 0 else f"FLOORPLAN FAIL ({checks.failures} checks)")
+    if checks.failures == 0:
+        print(f"FLOORPLAN PASS: {checks.count} checks of {plan['design']}")
+    else:
+        print(f"FLOORPLAN FAIL: {checks.failures} of {checks.count} checks of {plan['design']}, "
+              f"first {checks.first}")
     return 0 if checks.failures == 0 else 1
 
 

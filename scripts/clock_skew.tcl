@@ -3,15 +3,6 @@
 # core_clk skew over top and partition registers
 #------------------------------------------------------------------------------
 
-# One session measures one corner in one mode. flat_load.tcl lists the
-# inputs; SKEW_CLOCK (core_clk) and SKEW_LIMIT_PS (100) are optional.
-#
-# Skew here is global: the latest less the earliest clock arrival over every
-# flip-flop of the clock, at the top and in all partitions together, whether
-# or not a path joins them. Each register's arrival is taken midway between
-# its early and late arrival, so that the derates do not count as skew.
-# Macros (FLAT_TYPICAL_ONLY) and clock gates are no registers here.
-
 set check_name clock_skew
 source [file join [file dirname [info script]] flat_load.tcl]
 
@@ -21,6 +12,12 @@ set limit_ps   [setting SKEW_LIMIT_PS 100]
 #==============================================================================
 # Register arrivals
 #==============================================================================
+
+# Skew here is global, the latest less the earliest clock arrival over every
+# flip-flop of the clock at the top and in all partitions together, whether
+# or not a path joins them. Each register's arrival is taken midway between
+# its early and late arrival, so that the derates do not count as skew.
+# Macros and clock gates are not counted as registers.
 
 set pins [all_registers -clock $clock_name -rise_clock $clock_name -edge_triggered -clock_pins]
 

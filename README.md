@@ -66,10 +66,31 @@ the RTL, and the early sign-off runs of both levels. It ends with a line
 `N passed, N failed`. Other targets are listed by `make help`. The build
 folder is `build/`.
 
-The layouts, the whole sign-off runs and the project's own checks run with
-`make layout-part-full layout-top-full signoff`, then `make flat-timing
-clock-skew idle-power scan-shift-top reset-sim-netlist`; the run records
-give the exact commands and build folders. `make handoff-part handoff-top`
+The sign-off is one command:
+
+    make signoff
+
+It rebuilds every stage whose inputs changed, from synthesis through the
+partition's layout and views to the top's layout with the partition's GDS
+in its four places. It then runs the sign-off command on the partition and
+on the top, and the project's own checks on the routed layouts: flat timing
+and core_clk skew in both modes at SS and FF, the idle-power ratio, the scan
+shift and four-state reset simulations, the SLVT share of each level, the
+floorplan check with the partition's routed utilization and the channel
+widths, the pin comparison with `runs/pins/tfo_top_base.pins` and the scan
+of every layout log. It ends with one line per item, PASS or FAIL with its
+figure, and fails when any item failed or left no status. The statuses and
+logs are kept in `build/signoff_summary/`, and `make signoff-summary` prints
+them again. Items of the top carry the name of its revision (`-base`,
+`-narrow`). With `make -j2 signoff` the partition's whole run overlaps the
+top's layout, and the own checks overlap the top's whole run, but two whole
+runs never overlap. `SIGNOFF_FLAGS=--record` records the whole runs. The
+narrowed revision's items join with `SIGNOFF_REVISIONS="base narrow"`.
+
+Each item is also a target of its own, listed by `make help`, which checks
+the layouts as they stand without rebuilding them. `CHECK_TOP_BUILD`,
+`CHECK_PART_BUILD` and `CHECK_PART` point the items at layouts built in
+other folders, as the run records show. `make handoff-part handoff-top`
 collects each level's GDS, abstract, timing models per corner, routed
 netlist, parasitics and constraints for integration.
 

@@ -112,23 +112,10 @@ foreach chain $::scan_chains {
         error "scan_leaf_order: chain from $in_name ends before $out_name"
     }
 
-    # the pin on the last flop's output that leads to the output port
-    set last_net [output_net $block [lindex $flops end]]
-    set tail ""
-    foreach iterm [$last_net getITerms] {
-        if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]
-                && [lindex [next_stage [[[$iterm getInst] findITerm Y] getNet] $out_name] 0] eq "port"} {
-            set tail [list pin $iterm]
-        }
-    }
-    foreach bterm [$last_net getBTerms] {
-        if {[$bterm getName] eq $out_name} {
-            set tail [list port $bterm]
-        }
-    }
-    if {$tail eq ""} {
-        error "scan_leaf_order: $out_name hangs behind logic on its chain's last flop"
-    }
+    # The output port moves to the new last flop by itself. A cell on the
+    # way to it may also drive logic, so no cell's input is moved; the old
+    # path is left to the clean-up below, which keeps it where it has loads.
+    set tail [$block findBTerm $out_name]
     lappend chains [list $in_name $out_name $clock $feed $flops $tail]
 }
 
@@ -205,11 +192,13 @@ foreach chain $chains {
         }
         set previous [output_net $block $inst]
     }
-    lassign $tail kind object
-    if {[$object getNet] ne $previous} {
-        lappend dangling [$object getNet]
-        $object disconnect
-        $object connect $previous
+    set old [$tail getNet]
+    if {$old ne $previous} {
+        $tail disconnect
+        $tail connect $previous
+        if {$old ne "NULL"} {
+            lappend dangling $old
+        }
     }
 
     set length [llength $order]

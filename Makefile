@@ -393,7 +393,10 @@ early-top: synth-top
 # run passes SIGNOFF_FLAGS=--record. The top's run names the partition's
 # run for its levels check.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_WHOLE    = signoff run $(SIGNOFF_FLAGS) -j $(THREADS)
+# A whole run of the top with its partitions flat takes up to about 36 GB
+# at four jobs, so the whole runs keep to four whatever THREADS is.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_WHOLE    = signoff run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 SIGNOFF_VERDICT  = ^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)
 
 PART_WHOLE_OUT   = $(BUILD)/signoff/tfo_part.full
@@ -437,10 +440,11 @@ TOP_REVISION_ITEMS = build-top signoff-top \
                      own-idle-power own-scan-shift own-reset-sim own-vt-top-routed \
                      own-floorplan-top own-channels-top own-pins-top own-logs-top
 
-# With make -j, the partition's whole run may go while the top is laid out,
-# and own checks may go beside either whole run. Whole runs never overlap:
-# each revision's run waits for the one before it, the first for the
-# partition's, whose report it reads.
+# With make -j, the partition's whole run may go while the top is laid out
+# and beside the own checks. Whole runs never overlap: each revision's run
+# waits for the one before it, the first for the partition's, whose report
+# it reads. A top's whole run also waits for its revision's own checks, so
+# that it runs alone, for its memory.
 WHOLE_RUN_BEFORE := $(SIGNOFF_SUMMARY)/signoff-part.status
 
 define top_revision
@@ -456,7 +460,8 @@ $$($(1)_STATUS): private REVISION_FINAL_DEF   = $$($(2)_FINAL_DEF)
 $$($(1)_STATUS): private REVISION_GDS         = $$($(2)_GDS)
 $$($(1)_STATUS): private REVISION_SCAN_CHAINS = $$($(2)_SCAN_CHAINS)
 $$($(1)_STATUS): private REVISION_LOGS        = $$($(2)_LAYOUT_LOGS)
-$(SIGNOFF_SUMMARY)/signoff-top-$(1).status: $(WHOLE_RUN_BEFORE)
+$(SIGNOFF_SUMMARY)/signoff-top-$(1).status: $(WHOLE_RUN_BEFORE) \
+    $$(filter-out %/build-top-$(1).status %/signoff-top-$(1).status,$$($(1)_STATUS))
 $(SIGNOFF_SUMMARY)/own-channels-top-$(1).status: $(SIGNOFF_SUMMARY)/own-floorplan-top-$(1).status
 $(SIGNOFF_SUMMARY)/own-idle-power-$(1).status: $(CHECKS_OUT)/tfo_part.power
 WHOLE_RUN_BEFORE := $(SIGNOFF_SUMMARY)/signoff-top-$(1).status

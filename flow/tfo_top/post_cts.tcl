@@ -129,8 +129,16 @@ foreach bterm [$block getBTerms] {
         continue
     }
 
-    # the port keeps its net, which carries the port's name in the netlist
+    # The port keeps its net, which carries the port's name in the netlist.
+    # A database that has been through this step before, as the narrowed
+    # revision's copy of the base has, already holds the names.
     set name [string map {[ _ ] _} [$bterm getName]]
+    set suffix ""
+    for {set count 1} {[$block findInst "port_buffer_$name$suffix"] ne "NULL"
+            || [$block findNet "port_inner_$name$suffix"] ne "NULL"} {incr count} {
+        set suffix "_$count"
+    }
+    set name "$name$suffix"
     set port_buffer [odb::dbInst_create $block $port_master "port_buffer_$name"]
     set inner_net [odb::dbNet_create $block "port_inner_$name"]
     foreach iterm [$net getITerms] {

@@ -5,34 +5,34 @@ tfo_part,bench_latency_cycles,17
 tfo_part,bench_load_end_ns,19961
 tfo_part,bench_load_start_ns,11898
 tfo_part,bench_sustained_re_per_cycle,8
-tfo_part,cell_area_um2,4375.88
+tfo_part,cell_area_um2,4349.83
 tfo_part,core_area_um2,13725
 tfo_part,die_area_um2,14236.6
 tfo_part,excepted_endpoints,0
 tfo_part,exceptions,1
-tfo_part,hold_slack_ns,0.008567
+tfo_part,hold_slack_ns,0.006081
 tfo_part,period_ns,1
-tfo_part,power_mw,32.1123
-tfo_part,setup_slack_ns,0.027934
+tfo_part,power_mw,32.0548
+tfo_part,setup_slack_ns,0.025558
 tfo_part,synth_cells,29226
 tfo_part,timed_endpoints,17700
-tfo_part,wire_length_um,202237
+tfo_part,wire_length_um,200699
 tfo_top,bench_idle_end_ns,33003
 tfo_top,bench_idle_start_ns,30003
 tfo_top,bench_latency_cycles,17
 tfo_top,bench_load_end_ns,19961
 tfo_top,bench_load_start_ns,11898
 tfo_top,bench_sustained_re_per_cycle,8
-tfo_top,cell_area_um2,5164.09
+tfo_top,cell_area_um2,4498.19
 tfo_top,core_area_um2,90710.9
 tfo_top,die_area_um2,93405.3
 tfo_top,excepted_endpoints,24
 tfo_top,exceptions,10
-tfo_top,hold_slack_ns,0.007002
+tfo_top,hold_slack_ns,0.002283
 tfo_top,max_delays_ns,1
 tfo_top,period_ns,1
-tfo_top,power_mw,163.827
-tfo_top,setup_slack_ns,0.081132
+tfo_top,power_mw,33.9628
+tfo_top,setup_slack_ns,0.046881
 tfo_top,synth_cells,21164
 tfo_top,timed_endpoints,34557
-tfo_top,wire_length_um,388595
+tfo_top,wire_length_um,383819

@@ -50,9 +50,11 @@ FLOORPLAN_PY       =  flow/floorplan/floorplan.py flow/floorplan/lef.py flow/flo
 # constraints are copied in by these rules, and make is told to leave the
 # stock synthesis's first result alone (-o), so that it redoes only the
 # stages after what changed. Marking the copied netlist itself so would also
-# keep the stages behind it from following a new netlist.
+# keep the stages behind it from following a new netlist. The stock flow
+# writes some files beside its targets without a rule for them, so it runs
+# one job at a time even under make -j.
 define stock_flow
-$(LAYOUT_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(LAYOUT_PIN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(2)) \
     FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(2)) \
     LAYOUT_NETLIST=$(abspath $(3)) LAYOUT_SDC=$(abspath $(4)) $(5) \

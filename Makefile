@@ -29,6 +29,7 @@ help:
 	@echo "Bench:     bench-part bench-top"
 	@echo "Sign-off:  signoff (every level rebuilt, then every item), signoff-summary (last statuses)"
 	@echo "Groups:    signoff-top flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist"
+	@echo "Reports:   hold-classes"
 	@echo "CI:        ci"
 	@echo "Items:"
 	@echo "$(SIGNOFF_ITEMS)" | fmt -w 90 | sed 's/^/           /'
@@ -571,6 +572,29 @@ IDLE_POWER = cat $(CHECKS_OUT)/tfo_part.power; \
 
 $(SIGNOFF_SUMMARY)/own-idle-power-%.status:
 	$(call item_run,$(IDLE_POWER),^idle_power: (PASS|FAIL))
+
+# ---- hold buffers by class ----
+# A report, not an item: the top's cells by kind and its hold buffers by the
+# endpoint class that each protects, one session per mode and corner, with
+# the partitions' timing models (runs/top_hold_01.rst).
+HOLD_CLASSES_OUT = $(CHECKS_OUT)/hold_classes
+
+.PHONY: hold-classes
+hold-classes: THREADS = $(CHECK_THREADS)
+hold-classes:
+	@mkdir -p $(HOLD_CLASSES_OUT)
+	@status=0; \
+	for corner in slow fast; do \
+	    case $$corner in slow) libs="$(LAYOUT_SLOW_LIBS)";; fast) libs="$(LAYOUT_FAST_LIBS)";; esac; \
+	    for mode in func shift; do \
+	        env HOLD_ODB=$(CHECK_TOP_RESULTS)/6_final.odb HOLD_SPEF=$(CHECK_TOP_RESULTS)/6_final.spef \
+	            HOLD_LIBS="$$libs $(CHECK_MACRO_LIBS) $(CHECK_PART)/views/tfo_part_$$corner.lib" \
+	            HOLD_SDC=$(CHECK_SDC_DIR)/tfo_top_$$mode.sdc HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	            HOLD_REPORT=$(HOLD_CLASSES_OUT)/$${mode}_$$corner.txt \
+	            $(CHECK_PIN) $(call run_layout,scripts/hold_classes.tcl,$(HOLD_CLASSES_OUT)/$${mode}_$$corner.log) || status=1; \
+	        cat $(HOLD_CLASSES_OUT)/$${mode}_$$corner.txt 2>/dev/null || status=1; \
+	    done; \
+	done; exit $$status
 
 # ---- flat timing and skew ----
 # Both levels' routed netlists and parasitics, the partition's read into each

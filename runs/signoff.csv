@@ -31,7 +31,7 @@ tfo_top,exceptions,10
 tfo_top,hold_slack_ns,0.002283
 tfo_top,max_delays_ns,1
 tfo_top,period_ns,1
-tfo_top,power_mw,33.9628
+tfo_top,power_mw,162.182
 tfo_top,setup_slack_ns,0.046881
 tfo_top,synth_cells,21164
 tfo_top,timed_endpoints,34557

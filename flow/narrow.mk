@@ -143,6 +143,13 @@ $(NARROW_LAYOUT)/scan_chains.txt: $(NARROW_LAYOUT)/finish.done $(NARROW_BASE)/sc
 	@mv $@.new $@
 	@echo "scan order: $$(wc -l < $(NARROW_LAYOUT)/scan_order.txt) flops on the base's chains in the base's order"
 
+# ---- floorplan description ----
+# The floorplan check reads the base's description with the narrowed die,
+# core and east column and without the strip's keep-out.
+$(NARROW_LAYOUT)/floorplan/floorplan.json: $(NARROW_BASE)/floorplan/floorplan.json flow/tfo_top_narrow/narrow_plan.py \
+                                           | $(NARROW_LAYOUT)/floorplan.done
+	@python3 flow/tfo_top_narrow/narrow_plan.py $< $@
+
 # ---- picture ----
 $(NARROW_LAYOUT)/tfo_top_narrow_routed.png: $(NARROW_FINAL_DEF) flow/scripts/save_picture.tcl
 	@$(call layout_picture,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PART_VIEWS)/tfo_part.lef,$<,$(NARROW_LAYOUT))
@@ -151,7 +158,8 @@ $(NARROW_LAYOUT)/tfo_top_narrow_routed.png: $(NARROW_FINAL_DEF) flow/scripts/sav
 narrow-picture: $(NARROW_LAYOUT)/tfo_top_narrow_routed.png
 layout-top-narrow: $(NARROW_FINAL_DEF) $(NARROW_GDS) $(NARROW_LAYOUT)/tfo_top_narrow.v \
                    $(NARROW_LAYOUT)/tfo_top_narrow.spef $(NARROW_LAYOUT)/tfo_top_narrow.sdc \
-                   $(NARROW_LAYOUT)/tfo_top_narrow.odb $(NARROW_LAYOUT)/scan_chains.txt
+                   $(NARROW_LAYOUT)/tfo_top_narrow.odb $(NARROW_LAYOUT)/scan_chains.txt \
+                   $(NARROW_LAYOUT)/floorplan/floorplan.json
 
 # =============================================================================
 # Bumps and drop

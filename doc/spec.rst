@@ -737,8 +737,12 @@ shift    both at 100 MHz                 1          open through SE
 
 The scan chains are listed in the following table. Flip-flops are swapped to
 scan flip-flops and stitched by location by script after the floorplan and a
-first global placement. Synchronizer flip-flops are left off the chains. Until
-the chains are stitched, the RTL ties ``scan_out`` low.
+first global placement. Once the clock tree is built, each chain is reordered
+so that the flip-flops of one clock leaf follow each other, with its ports,
+members and length kept; only the links between leaves then see the tree's
+skew. Synchronizer flip-flops are left off the chains. Until the chains are
+stitched, the RTL ties ``scan_out`` low. The narrowed revision keeps the
+base's order flop by flop.
 
 ===============  =======================  ==========
 Chains           Ports                    Clock

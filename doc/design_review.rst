@@ -225,8 +225,11 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        11.5).
      - The ``[frozen]`` check of the narrowed revision's whole sign-off run,
        started from the base's routed top, and the base rebuilt by make to
-       the DEF of top_full_03.
-     - open: the narrowed revision is not built
+       the same DEF.
+     - open: the narrowed revision is built by its own script and the
+       ``[frozen]`` check passes on it (narrow_01); make signoff rebuilt the
+       base to a DEF byte-identical to top_full_04's (signoff_01). The
+       narrowed revision's whole run is still to come.
    * - NR-2
      - A west pin moved by one M4 track (0.048 µm) keeps its edge and order,
        so the ``[frozen]`` items ports, logic and pin_order all pass.
@@ -237,9 +240,10 @@ Hornworm-TFO specification and Hornworm-TFO interface.
      - The ``[frozen]`` check of the narrowed revision's sign-off run and
        ``make pin-compare``. ``make test-pin-compare`` holds the moved west
        pin as a case that must fail.
-     - open: the narrowed revision is not built. The pins item failed on a
-       copy of the base DEF with one west pin moved, and the pin test case
-       fails, as both must.
+     - open: on the narrowed layout the ``[frozen]`` check and the pin
+       comparison pass (narrow_01). The pins item failed on a copy of the
+       base DEF with one west pin moved, and the pin test case fails, as
+       both must. The narrowed revision's whole run is still to come.
    * - NR-3
      - The bump lattice is centred on the die, so a lattice made again for
        the narrowed die moves every bump by 15.444 µm. Kept in place, a
@@ -252,7 +256,11 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        top's IR drop is run on the narrowed grid as soon as the grid is
        built, before routing.
      - The ``ir`` check of the narrowed revision's sign-off run.
-     - open: the narrowed revision is not built
+     - open: the kept pads are listed (VDD 35 of 40, VSS 35 of 35). The
+       sign-off command judges IR drop only on a routed layout; a run on the
+       routed narrowed top before fill counted the partitions at their
+       Liberty power alone, and a trial on the earlier base read 2.204%
+       with them (narrow_01).
    * - NR-4
      - The exit criteria ask for both revisions' partition and top
        databases, and the hand-off held GDS, LEF, Liberty, netlist, SPEF,
@@ -262,8 +270,9 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        the base top and the narrowed top. One partition folder serves both
        revisions, as the integration notes state.
      - ``make handoff``, run on the released layouts of both revisions.
-     - open: the partition and base top folders are written with their
-       databases, and the narrowed top is not built
+     - open: make handoff wrote all three folders with their databases on
+       the layouts of top_full_04 and narrow_01; the released layouts are
+       still to come.
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,
 ``reset_tim``, ``backpressure``, ``malformed``, ``one_user``, ``filter``,

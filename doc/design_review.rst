@@ -257,10 +257,10 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        built, before routing.
      - The ``ir`` check of the narrowed revision's sign-off run.
      - open: the kept pads are listed (VDD 35 of 40, VSS 35 of 35). The
-       sign-off command judges IR drop only on a routed layout; a run on the
-       routed narrowed top before fill counted the partitions at their
-       Liberty power alone, and a trial on the earlier base read 2.204%
-       with them (narrow_01).
+       sign-off command judges IR drop only on a routed layout; on the
+       routed narrowed top before fill, with the partitions' power, the
+       worst rail read 2.20% against 2.5% (narrow_01). The whole run is
+       still to come.
    * - NR-4
      - The exit criteria ask for both revisions' partition and top
        databases, and the hand-off held GDS, LEF, Liberty, netlist, SPEF,

@@ -41,7 +41,7 @@ Pins against the base pin file    PASS, 636 pins, east edge   PASS
                                   moved 30.888 µm, pitch kept
 Scan chains                       base order, 6,357 flops     reordered by leaf
 Bump pads kept                    VDD 35 of 40, VSS 35 of 35  all
-IR drop, worst rail               not measured (see 2)        see its whole run
+IR drop, worst rail               2.20 %                      @IR@
 ================================  ==========================  ==========================
 
 The frozen check counted 6,033 cells added, 6,562 removed and 2,440 resized
@@ -66,13 +66,18 @@ The worst rail read 1.60% (11.2 mV), but that figure leaves out the
 partitions' workload power. The partition's report named for the run came
 from part_full_07's recording run, which ran only some checks and judged no
 GDS, so the command took the partitions at their Liberty power alone, as it
-states for a macro without a report. The base top read 1.59% in the same
-way, against 2.20% in top_full_03's whole run, where the partition's report
-counted. The narrowed revision's IR drop with the partitions' power is
-therefore not measured yet. A trial of the same scripts on the base of
-top_full_03, with part_full_05's whole run as the partition's report, read
-2.204% on VDD and 2.144% on VSS against the top's share of 2.5%, with the
-five VDD pads of the east column gone.
+states for a macro without a report. The run was made again with the
+partition and whole report of part_full_08 (runs/signoff_01.rst), whose GDS
+that run judged, with CLONE standing for that run's clean clone::
+
+    make BUILD=build/f1 THREADS=6 NARROW_IR_PART=CLONE/build/flow_layout \
+        NARROW_IR_REPORT=CLONE/build/signoff/tfo_part.full/report.json ir-top-narrow
+    PASS  grid         7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+
+The worst rail then dropped 2.20% (15.4 mV) against the top's share of
+2.5%, with the five VDD pads of the east column gone; with the partition's
+0.37% the total is 2.57% against 3%.
 
 3 Own checks
 ------------
@@ -110,6 +115,6 @@ stage had rerun, the layout gave the same final DEF.
 ---------
 
 The whole sign-off of the narrowed revision (DRC, LVS, antennas, clocks,
-levels, the bench on its netlist and the record), its own checks through
-make signoff (SIGNOFF_REVISIONS="base narrow") and the release run are not
-run yet. The row narrowed_revision in signoff/pending stays open.
+levels, the bench on its netlist and the record), its idle-power ratio, the
+whole make signoff with SIGNOFF_REVISIONS="base narrow" and the release runs
+are not run yet. The row narrowed_revision in signoff/pending stays open.

@@ -11,10 +11,10 @@ Hornworm-TFO interface
 =======
 
 The ports of ``tfo_top`` are listed in the following table. ``tfo_top`` and
-``tfo_part`` declare the parameter ``LANES`` (range 1 to 2), but only
-``LANES`` = 2 is implemented and tested, and no one-lane variant exists. The
-top instantiates the partitions without a parameter override, so the
-partition's default ``LANES`` must equal the top's. The pin edges are given in
+``tfo_part`` declare the parameter ``LANES``, which must be 2: any other
+value stops elaboration of either module. The top instantiates the
+partitions without a parameter override, so the partition's default
+``LANES`` must equal the top's. The pin edges are given in
 the Hornworm-TFO specification (the specification below), section 13, and the
 external delays in its section 14.
 

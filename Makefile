@@ -24,7 +24,8 @@ all: synth-part synth-top
 
 help:
 	@echo "Stages:    libs synth-part synth-top floorplan-part floorplan-top place-part place-top"
-	@echo "Layout:    layout-part-full layout-top-full part-power-sources handoff-part handoff-top"
+	@echo "Layout:    layout-part-full layout-top-full layout-top-narrow part-power-sources"
+	@echo "Hand-off:  handoff handoff-part handoff-top handoff-top-narrow"
 	@echo "Checks:    eq-part eq-top check-part early-part early-top check-vt-part check-vt-top"
 	@echo "Bench:     bench-part bench-top"
 	@echo "Sign-off:  signoff (every level rebuilt, then every item), signoff-summary (last statuses)"

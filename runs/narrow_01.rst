@@ -102,12 +102,15 @@ listing::
     own-channels-top-narrow: PASS widest channel between partitions 11.99 um, limit 12.0 um
     own-pins-top-narrow: PASS 636 signal pins, north, south and west unmoved, east in order with spacing kept
     own-logs-top-narrow: PASS 14 logs, no finding
+    own-idle-power-narrow: PASS idle_power_pct 6.72 against 15, 3.9391 mW idle and 58.5784 mW at full load,
+                           standard cells only (estimate, ... typical-only; partition copies counted as the measured one)
 
 The floorplan check first failed for want of a floorplan description of the
 narrowed top. flow/tfo_top_narrow/narrow_plan.py now writes one from the
 base's, with the narrowed die, core and east column and without the strip's
-keep-out, and the check then passed. The idle-power ratio was not run on
-the narrowed revision. The layout is drawn in
+keep-out, and the check then passed. The idle-power ratio is an estimate,
+as for the base: power at TT from a run without cell delays, the partitions
+counted as copies of the measured one, typical-only SRAM views. The layout is drawn in
 runs/layout_tfo_top_narrow_routed.png. Made again after the floorplan
 stage had rerun, the layout gave the same final DEF.
 
@@ -115,6 +118,5 @@ stage had rerun, the layout gave the same final DEF.
 ---------
 
 The whole sign-off of the narrowed revision (DRC, LVS, antennas, clocks,
-levels, the bench on its netlist and the record), its idle-power ratio, the
-whole make signoff with SIGNOFF_REVISIONS="base narrow" and the release runs
+levels, the bench on its netlist and the record), the whole make signoff with SIGNOFF_REVISIONS="base narrow" and the release runs
 are not run yet. The row narrowed_revision in signoff/pending stays open.

@@ -79,9 +79,10 @@ clocks, one bit per two-flop synchronizer (specification, section 9.1). The
 effect of each reset alone is given in the specification, section 9.2, and
 the outcome at the ports in the interface specification, section 8.
 
-The core_clk tree of the base top has a latency of 499 ps at SS (run
-top_full_03). The skew across both levels is 55.7 ps at SS and 38.9 ps at FF
-against the specification's 100 ps (run checks_03).
+The core_clk tree of the base top has a latency of 474.0 ps at SS (run
+top_full_05). The skew across both levels is 55.0 ps at SS and 35.2 ps at FF
+in the base revision and 65.1 ps and 42.4 ps in the narrowed one, against
+the specification's 100 ps (runs signoff_01 and narrow_01).
 
 4 Port budgets
 ==============
@@ -165,14 +166,16 @@ listed in the following table, because their drops add.
 ===========  =======  ===============  ================================
 Level        Share    Base revision    Narrowed revision
 ===========  =======  ===============  ================================
-Partition    0.5%     0.38%            the same partition
-Top          2.5%     2.20%            not measured
-Total        3.0%     2.58%            not measured
+Partition    0.5%     0.37%            the same partition
+Top          2.5%     2.19%            2.20%
+Total        3.0%     2.56%            2.57%
 ===========  =======  ===============  ================================
 
-The partition's figure is from run part_full_05 and the top's from run
-top_full_03. The loaded power of the base top is 163.8 mW, with 32.1 mW in
-each partition (runs top_full_03 and part_full_05).
+The partition's figure is from run part_full_08 and the top's from run
+top_full_05 (runs/signoff_01.rst). The loaded power of the base top is
+162.2 mW, with 32.1 mW in each partition. The narrowed top's figure is from
+its IR run with the partitions' power of part_full_08 (runs/narrow_01.rst),
+before fill and without its whole sign-off run.
 
 8 Scan
 ======
@@ -190,8 +193,11 @@ Chains      Ports                      Clock       Flops        Inverting
 ==========  =========================  ==========  ===========  ===========
 
 The chains hold 19,637 flip-flops. Chain 19 returns its pattern inverted.
-Synchronizer flip-flops are on no chain. The shift simulation through every
-chain passed on the base revision (run checks_03).
+Synchronizer flip-flops are on no chain. The base revision orders each top
+chain by clock leaf after its tree; the narrowed revision keeps the base's
+order flop by flop, so both take the same patterns. The shift simulation
+through every chain passed on both revisions (runs signoff_01 and
+narrow_01).
 
 9 Typical-only SRAM views
 =========================
@@ -199,15 +205,15 @@ chain passed on the base revision (run checks_03).
 The SRAM macros have typical views only, and the constraints derate their
 delays by 10% both ways. The following figures rest on them and are
 estimates: every slack through an SRAM at SS or FF, the loaded power, the
-idle-power ratio of 6.95% (run checks_03), and the IR drop of section 7.
+idle-power ratio of 6.95% (run signoff_01), and the IR drop of section 7.
 
 10 Open items
 =============
 
-The narrowed revision is not built yet, so none of its figures has been
-measured. Its sign-off run, its pin comparison with the base, its IR drop on
-the kept bumps, its timing, flat timing and skew, its idle power and its scan
-shift and reset simulations are open, and so are its views in the hand-off.
+The narrowed revision is built and passes its slack, electrical, frozen,
+die-goal and pin checks and the own checks run on it (runs/narrow_01.rst).
+Its whole sign-off run and the release runs are open, so it is not signed
+off.
 Both revisions also carry the following open points:
 
 - one parasitic extraction serves all three corners

@@ -41,7 +41,7 @@ Pins against the base pin file    PASS, 636 pins, east edge   PASS
                                   moved 30.888 µm, pitch kept
 Scan chains                       base order, 6,357 flops     reordered by leaf
 Bump pads kept                    VDD 35 of 40, VSS 35 of 35  all
-IR drop, worst rail               2.20 %                      @IR@
+IR drop, worst rail               2.20 %                      2.19%
 ================================  ==========================  ==========================
 
 The frozen check counted 6,033 cells added, 6,562 removed and 2,440 resized

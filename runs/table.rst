@@ -35,6 +35,13 @@ top_full_02       tfo_top    f439bb5      sign-off     +58.0 (5) 0         +7.6 
 part_full_05      tfo_part   f439bb5      sign-off     +27.9     0         +8.6      0           0      4,447       52.3 %
 top_full_03       tfo_top    f439bb5      sign-off     +81.1 (5) 0         +7.0      0           0      5,391       24.5 %
 part_full_06      tfo_part   f439bb5      sign-off     +27.9     0         +8.6      0           0      4,447       52.3 %
+top_hold_01       tfo_top    f439bb5 (6)  slack        +50.1 (5) 0         +9.1      0           not    not run     not run
+top_hold_02       tfo_top    f439bb5 (6)  slack        +47.9 (5) 0         +8.3      0           not    not run     not run
+part_full_07      tfo_part   f439bb5 (6)  recorded     +25.6     0         +6.1      0           not    4,350       52.0 %
+top_full_04       tfo_top    f439bb5 (6)  recorded     +46.9 (5) 0         +2.3      0           not    4,498       21.5 %
+narrow_01         tfo_top    f439bb5 (6)  slack        +42.2 (5) 0         +8.1      0           not    4,433       20.9 %
+part_full_08      tfo_part   f439bb5 (6)  sign-off     +25.6     0         +6.1      0           0      4,350       52.0 %
+top_full_05       tfo_top    f439bb5 (6)  sign-off     +46.9 (5) 0         +2.3      0           0      4,498       21.5 %
 ================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -76,3 +83,15 @@ both of those ended in SIGNOFF PASS too; top_full_03's flat timing read
 whole run on part_full_05's layout without ``--record``, at commit 3a29763:
 it ended in SIGNOFF PASS with the record check passed against the rows that
 part_full_05 wrote (see runs/part_full_05.rst).
+
+(6) The frozen RTL of f439bb5 with the elaboration check on LANES of commit
+bf63440, which leaves both synthesized netlists byte-identical.
+
+top_hold_01 and top_hold_02 are trial layouts of the top with the repair by
+class (runs/top_hold_01.rst), checked for slack and slew only. part_full_07
+and top_full_04 are the final layouts of both levels, whose figures were
+recorded into runs/signoff.csv by runs of the checks that measure them.
+narrow_01 is the narrowed revision on top_full_04 (runs/narrow_01.rst).
+part_full_08 and top_full_05 are the whole runs of one make signoff from a
+clean clone (runs/signoff_01.rst), whose layouts are byte-identical to
+part_full_07 and top_full_04 but for the GDS time stamps.

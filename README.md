@@ -11,46 +11,58 @@ hardened partitions and 15 SRAM macros. The specification is
 [doc/spec.rst](doc/spec.rst) and the port-level behaviour is in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top level, run top_full_03](runs/layout_tfo_top_routed.png)
+![Routed top level, run top_full_05](runs/layout_tfo_top_routed.png)
 
-The picture shows the routed top level of run top_full_03 (RTL of commit
-f439bb5, layout scripts of da1dbfd), without its supply straps: the west
-column with the top's logic and three SRAMs, the four partitions, the
-channels with the repeater registers, the free east strip kept for the
-narrowed revision and the east column of output registers.
+The picture shows the routed top level of run top_full_05 (commit 94e46a1),
+without its supply straps: the west column with the top's logic and three
+SRAMs, the four partitions, the channels with the repeater registers, the
+free east strip kept for the narrowed revision and the east column of output
+registers.
 
 ## Status
 
-The RTL is frozen at commit f439bb5 and passes all twelve bench runs. Both
-levels are routed to GDS at 1.0 GHz, and each level's whole sign-off run
-ends in SIGNOFF PASS: the partition in part_full_05 and the top, with the
-partition's views and GDS in its four places, in top_full_03. The outline
-frozen with the RTL is in section 11.6 of the specification. The narrowed
-revision is not built yet and stays in `signoff/pending`.
+The RTL is frozen at commit f439bb5 and passes all twelve bench runs. The
+base revision is signed off: one `make signoff` from a clean clone with an
+empty build folder (runs/signoff_01.rst, commit 94e46a1) rebuilt both levels
+to GDS and ended with SIGNOFF PASS on the partition (part_full_08) and on
+the top (top_full_05), with every own check passing and the record check
+passing at both levels. The outline frozen with the RTL is in section 11.6
+of the specification.
+
+The narrowed revision is built by make (`make layout-top-narrow`) and
+passes its slack, electrical, frozen, placement, die-goal, IR and pin checks
+and every own check (runs/narrow_01.rst, commit 1290b0e). Its whole sign-off run and the
+release runs are not run yet, so it is not signed off; the item stays in
+`signoff/pending`.
 
 The following table gives the specification's targets against the measured
 results, with the run and commit that produced each figure. Timing views of
 the SRAMs are typical-only, so figures through them are estimates.
 
-| Target | Specification | Measured | Run (commit) |
-|---|---|---|---|
-| Sustained throughput | at least 8 REs per cycle | 8.0 | part_full_05, top_full_03 (da1dbfd) |
-| Latency, west to east | at most 18 cycles | 17 | part_full_05, top_full_03 (da1dbfd) |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +27.9 ps partition, +81.1 ps top by the partition's model, +20.7 ps flat | part_full_05, top_full_03, checks_03 (da1dbfd) |
-| Hold at FF | slack at least 0 | +8.6 ps partition, +7.0 ps top, +4.8 ps flat | part_full_05, top_full_03, checks_03 (da1dbfd) |
-| SLVT share per level | at most 32% | 14.0% partition, 3.3% top (routed) | checks_03 (da1dbfd) |
-| core_clk skew across the hierarchy | at most 100 ps | 55.7 ps at SS, 38.9 ps at FF (flat) | checks_03 (da1dbfd) |
-| Idle standard-cell power | at most 15% of full load | 6.95% (estimate, typical-only SRAM views) | checks_03 (da1dbfd) |
-| Partition utilization, routed | 54% within 3 points | 52.3% | part_full_05 (da1dbfd) |
-| Channels between partitions | at most 12 um | 11.99 um | checks_03 (da1dbfd) |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.20% top plus 0.38% partition | top_full_03, part_full_05 (da1dbfd) |
-| Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | top_full_03 (da1dbfd) |
-| Cells, first synthesis | 26,000 partition, 16,000 top | 29,229 partition, 21,171 top | make synth-part, synth-top (ff72338) |
-| Narrowed revision and pin comparison | both revisions signed off | not built yet; base pin file in runs/pins | |
+| Target | Specification | Base revision | Narrowed revision | Run (commit) |
+|---|---|---|---|---|
+| Sustained throughput | at least 8 REs per cycle | 8.0 | same netlists | part_full_08, top_full_05 (94e46a1) |
+| Latency, west to east | at most 18 cycles | 17 | same netlists | part_full_08, top_full_05 (94e46a1) |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +25.6 ps partition, +46.9 ps top by the partition's model, +17.4 ps flat | +42.2 ps top, +13.7 ps flat | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| Hold at FF | slack at least 0 | +6.1 ps partition, +2.3 ps top, +1.7 ps flat | +8.1 ps top, +3.3 ps flat | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| SLVT share per level | at most 32% | 13.0% partition, 2.4% top (routed) | 1.5% top | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| core_clk skew across the hierarchy | at most 100 ps | 55.0 ps at SS, 35.2 ps at FF (flat, both modes) | 65.1 ps at SS, 42.4 ps at FF | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| Idle standard-cell power | at most 15% of full load | 6.95% (estimate, typical-only SRAM views) | 6.72% (estimate) | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| Partition utilization, routed | 54% within 3 points | 52.0% | same partition | signoff_01 (94e46a1) |
+| Channels between partitions | at most 12 um | 11.99 um | 11.99 um | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.19% top plus 0.37% partition | 2.20% top plus 0.37% partition | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | 355.212 x 241.92 um | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| Pins against the base | N, S, W unmoved, E order and spacing kept | pass | pass, east edge 30.888 um in | signoff_01 (94e46a1), narrow_01 (1290b0e) |
+| Cells, first synthesis | 26,000 partition, 16,000 top | 29,226 partition, 21,164 top | same netlists | signoff_01 (94e46a1) |
+| Sign-off | SIGNOFF PASS at every level | PASS, both levels | not run | signoff_01 (94e46a1) |
 
 Every layout run and sign-off run is listed in [runs/table.rst](runs/table.rst),
-each with a record of its own, and the project's own checks on the final
-layouts are in [runs/checks_03.rst](runs/checks_03.rst).
+each with a record of its own. The sign-off run of the base revision with
+its own checks is [runs/signoff_01.rst](runs/signoff_01.rst), the top's
+repair by class (crosstalk buffering off, hold buffers by endpoint class) is
+[runs/top_hold_01.rst](runs/top_hold_01.rst), and the narrowed revision's
+first layout is [runs/narrow_01.rst](runs/narrow_01.rst). Open items are in
+`signoff/pending`.
 
 ## Running
 
@@ -90,9 +102,12 @@ narrowed revision's items join with `SIGNOFF_REVISIONS="base narrow"`.
 Each item is also a target of its own, listed by `make help`, which checks
 the layouts as they stand without rebuilding them. `CHECK_TOP_BUILD`,
 `CHECK_PART_BUILD` and `CHECK_PART` point the items at layouts built in
-other folders, as the run records show. `make handoff-part handoff-top`
-collects each level's GDS, abstract, timing models per corner, routed
-netlist, parasitics and constraints for integration.
+other folders, as the run records show. `make handoff` writes, for each revision,
+the top's routed database, GDS, abstract, Liberty at SS, TT and FF, netlist,
+parasitics, SDC per mode and pin-order file, and the partition's once, since
+both revisions share it (`handoff-part`, `handoff-top`, `handoff-top-narrow`
+alone). The narrowed revision is laid out by `make layout-top-narrow` from
+the base's routed top.
 
 The bench alone runs with the sign-off command (`make bench-top`). The
 reference model writes the bench's vectors with `python3 model/gen_cases.py`

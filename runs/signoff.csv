@@ -36,3 +36,22 @@ tfo_top,setup_slack_ns,0.046881
 tfo_top,synth_cells,21164
 tfo_top,timed_endpoints,34557
 tfo_top,wire_length_um,383819
+tfo_top_narrow,bench_idle_end_ns,33003
+tfo_top_narrow,bench_idle_start_ns,30003
+tfo_top_narrow,bench_latency_cycles,17
+tfo_top_narrow,bench_load_end_ns,19961
+tfo_top_narrow,bench_load_start_ns,11898
+tfo_top_narrow,bench_sustained_re_per_cycle,8
+tfo_top_narrow,cell_area_um2,4432.83
+tfo_top_narrow,core_area_um2,83371.9
+tfo_top_narrow,die_area_um2,85932.9
+tfo_top_narrow,excepted_endpoints,24
+tfo_top_narrow,exceptions,10
+tfo_top_narrow,hold_slack_ns,0.008144
+tfo_top_narrow,max_delays_ns,1
+tfo_top_narrow,period_ns,1
+tfo_top_narrow,power_mw,160.847
+tfo_top_narrow,setup_slack_ns,0.042242
+tfo_top_narrow,synth_cells,21164
+tfo_top_narrow,timed_endpoints,34557
+tfo_top_narrow,wire_length_um,307115

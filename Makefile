@@ -472,9 +472,10 @@ endef
 $(eval $(call top_revision,base,CHECK_TOP,signoff/tfo_top.toml,layout-top-full))
 
 # The narrowed revision's items exist once its layout include does, and
-# join the run when SIGNOFF_REVISIONS names it. Its flow starts from the
-# base's routed database, so it has no floorplan stages.
-SIGNOFF_REVISIONS ?= base
+# join the run when SIGNOFF_REVISIONS names it, as they do by default: both
+# revisions ship. Its flow starts from the base's routed database, so it has
+# no floorplan stages. SIGNOFF_REVISIONS=base runs the base alone.
+SIGNOFF_REVISIONS ?= base narrow
 ifneq ($(and $(wildcard flow/narrow.mk),$(filter narrow,$(SIGNOFF_REVISIONS))),)
 CHECK_NARROW_LAYOUT      = $(NARROW_LAYOUT)
 CHECK_NARROW_NETLIST     = $(NARROW_RESULTS)/6_final.v

@@ -96,8 +96,9 @@ logs are kept in `build/signoff_summary/`, and `make signoff-summary` prints
 them again. Items of the top carry the name of its revision (`-base`,
 `-narrow`). With `make -j2 signoff` the partition's whole run overlaps the
 top's layout, and the own checks overlap the top's whole run, but two whole
-runs never overlap. `SIGNOFF_FLAGS=--record` records the whole runs. The
-narrowed revision's items join with `SIGNOFF_REVISIONS="base narrow"`.
+runs never overlap. `SIGNOFF_FLAGS=--record` records the whole runs, and
+`SIGNOFF_FLAGS=--release` makes them release runs. Both revisions run by
+default; `SIGNOFF_REVISIONS=base` runs the base alone.
 
 Each item is also a target of its own, listed by `make help`, which checks
 the layouts as they stand without rebuilding them. `CHECK_TOP_BUILD`,

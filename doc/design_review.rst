@@ -276,8 +276,9 @@ Hornworm-TFO specification and Hornworm-TFO interface.
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,
 ``reset_tim``, ``backpressure``, ``malformed``, ``one_user``, ``filter``,
-``scale``, ``saturate``, ``reuse`` and ``wide``. The first eleven pass on the
-RTL. The run ``wide`` covers a 512-PRB carrier with users above PRB 256, which
-reach the second PRB store, and UE numbers of 128 and more, with pass 2 cut
-short. It is being added and is not yet counted as passing, so no row relies
-on it.
+``scale``, ``saturate``, ``reuse`` and ``wide``. All twelve pass on the RTL
+in the sign-off command's bench check of both levels, which make ci runs (on
+commit 6f766aa: 5 of 5 items of the partition, 16 of 16 of the top, the log
+of ``wide`` ending in BENCH PASS). The run ``wide`` covers a 512-PRB carrier
+with users above PRB 256, which reach the second PRB store, and UE numbers of
+128 and more, with pass 2 cut short. No row above relies on it.

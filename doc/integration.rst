@@ -40,7 +40,7 @@ Layout (GDS)             tfo_part.gds        tfo_top.gds        tfo_top.gds     
 Abstract (LEF)           tfo_part.lef        tfo_top.lef        tfo_top.lef            blocks M1 to M5, or M1 to M8
 Liberty, SS, TT, FF      tfo_part_*.lib      tfo_top_*.lib      tfo_top_*.lib          slow, typical and fast
 Netlist                  tfo_part.v          tfo_top.v          tfo_top.v              routed, with scan
-Parasitics (SPEF)        tfo_part.spef       tfo_top.spef       tfo_top.spef           one extraction, see below
+Parasitics (SPEF)        tfo_part_*.spef     tfo_top_*.spef     tfo_top_*.spef         SS, TT and FF, one extraction
 Constraints per mode     tfo_part_func.sdc,  tfo_top_func.sdc,  tfo_top_func.sdc,      func and shift
                          tfo_part_shift.sdc  tfo_top_shift.sdc  tfo_top_shift.sdc
 Pin order                tfo_part.pins       tfo_top.pins       tfo_top.pins           section 6
@@ -49,9 +49,10 @@ Pin comparison           none                pin_compare.txt    pin_compare.txt 
 
 The Liberty corners are SS at 0.63 V and 100 °C, TT at 0.70 V and 25 °C and
 FF at 0.77 V and 0 °C. The layout has one parasitic extraction per level,
-because the kit has one set of RC extraction rules, so one SPEF serves all
-three corners. Both revisions of the top name their cell ``tfo_top`` and have
-the same ports, so a chip netlist needs no change between them. The top's
+because the kit has one set of RC extraction rules, so the SPEF files of the
+three corners hold the same extraction, each under its corner's name. Both
+revisions of the top name their cell ``tfo_top`` and have the same ports, so
+a chip netlist needs no change between them. The top's
 abstract blocks M1 to M8 and leaves the M9 supply straps open, and the
 partition's blocks M1 to M5 and leaves its M5 supply straps open.
 

@@ -72,7 +72,7 @@ rm -rf $(1) && mkdir -p $(1) && \
     cp $(4) $(1)/$(2).gds && \
     cp $(5)/$(2).lef $(HANDOFF_CORNERS:%=$(5)/$(2)_%.lib) $(1)/ && \
     cp $(6) $(1)/$(2).v && \
-    cp $(7) $(1)/$(2).spef && \
+    for corner in $(HANDOFF_CORNERS); do cp $(7) $(1)/$(2)_$$corner.spef || exit 1; done && \
     cp $(9) $(1)/ && \
     python3 scripts/pin_compare.py $(8) --write $(1)/$(2).pins
 endef
@@ -90,13 +90,16 @@ define handoff_readme
   echo "  $(2)_typical.lib      timing model, TT, 0.70 V, 25 C"; \
   echo "  $(2)_fast.lib         timing model, FF, 0.77 V, 0 C"; \
   echo "  $(2).v                routed netlist"; \
-  echo "  $(2).spef             parasitics"; \
+  echo "  $(2)_slow.spef        parasitics, SS"; \
+  echo "  $(2)_typical.spef     parasitics, TT"; \
+  echo "  $(2)_fast.spef        parasitics, FF"; \
   echo "  $(2)_func.sdc         constraints, functional mode"; \
   echo "  $(2)_shift.sdc        constraints, scan shift mode"; \
   echo "  $(2).pins             pin order: side, order along the edge, position, layer, shape"; \
   echo ""; \
   echo "The layout has one parasitic extraction, since the kit has one set of RC"; \
-  echo "rules, and $(2).spef serves the SS, TT and FF corners alike. Timing through"; \
+  echo "rules: the three SPEF files are the same extraction under each corner's"; \
+  echo "name, so that a flow that reads one per corner finds it. Timing through"; \
   echo "the SRAMs rests on their typical-only views and is an estimate."; \
   $(if $(5),echo "$(5)";) \
 } > $(1)/README.txt

@@ -105,7 +105,7 @@ the layouts as they stand without rebuilding them. `CHECK_TOP_BUILD`,
 `CHECK_PART_BUILD` and `CHECK_PART` point the items at layouts built in
 other folders, as the run records show. `make handoff` writes, for each revision,
 the top's routed database, GDS, abstract, Liberty at SS, TT and FF, netlist,
-parasitics, SDC per mode and pin-order file, and the partition's once, since
+parasitics per corner, SDC per mode and pin-order file, and the partition's once, since
 both revisions share it (`handoff-part`, `handoff-top`, `handoff-top-narrow`
 alone). The narrowed revision is laid out by `make layout-top-narrow` from
 the base's routed top.

@@ -13,9 +13,12 @@ R2-1 to R2-6 from the review of the plan as fixed, and rows NR-1 to NR-4 from
 the review of the plan for the narrowed revision. Each row gives the failing
 case, its severity, the fix and the test or run that covers it. A row stays
 open until its run has landed and passes. A row marked as passing on the RTL
-has its bench run passing in simulation of the RTL, and the same runs on the
-netlists are still to come. Section numbers refer to the documents
-Hornworm-TFO specification and Hornworm-TFO interface.
+has its bench run passing in simulation of the RTL. In the release run
+(release_01, commit 6f766aa) the sign-off command's gatesim check also ran
+all twelve bench runs on the top's synthesized and routed netlists of both
+revisions, each from four starting register states (three seeds and all
+ones), and all passed. Section numbers refer to the documents Hornworm-TFO
+specification and Hornworm-TFO interface.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +229,12 @@ Hornworm-TFO specification and Hornworm-TFO interface.
      - The ``[frozen]`` check of the narrowed revision's whole sign-off run,
        started from the base's routed top, and the base rebuilt by make to
        the same DEF.
-     - open: the narrowed revision is built by its own script and the
-       ``[frozen]`` check passes on it (narrow_01); make signoff rebuilt the
-       base to a DEF byte-identical to top_full_04's (signoff_01). The
-       narrowed revision's whole run is still to come.
+     - closed: in the release run (release_01, commit 6f766aa) make
+       rebuilt the base and then the narrowed revision by its own script on
+       a copy of the base's routed top, and the narrowed revision's whole
+       run (narrow_02) passed its ``[frozen]`` check, 5 of 5 items, started
+       from the base's routed top of the same build, which passed its own
+       whole run (top_full_06).
    * - NR-2
      - A west pin moved by one M4 track (0.048 µm) keeps its edge and order,
        so the ``[frozen]`` items ports, logic and pin_order all pass.
@@ -240,10 +245,13 @@ Hornworm-TFO specification and Hornworm-TFO interface.
      - The ``[frozen]`` check of the narrowed revision's sign-off run and
        ``make pin-compare``. ``make test-pin-compare`` holds the moved west
        pin as a case that must fail.
-     - open: on the narrowed layout the ``[frozen]`` check and the pin
-       comparison pass (narrow_01). The pins item failed on a copy of the
-       base DEF with one west pin moved, and the pin test case fails, as
-       both must. The narrowed revision's whole run is still to come.
+     - closed: in the release run (release_01) the ``[frozen]`` check of
+       narrow_02 passed with only the 260 east port bits under ``except``,
+       and the pin comparison passed with a largest difference of 0 dbu on
+       every north, south and west pin and on the east pins' order, y,
+       depth and pitch. The pins item failed on a copy of the base DEF with
+       one west pin moved, and the pin test case fails, as both must
+       (narrow_01).
    * - NR-3
      - The bump lattice is centred on the die, so a lattice made again for
        the narrowed die moves every bump by 15.444 µm. Kept in place, a
@@ -256,11 +264,13 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        top's IR drop is run on the narrowed grid as soon as the grid is
        built, before routing.
      - The ``ir`` check of the narrowed revision's sign-off run.
-     - open: the kept pads are listed (VDD 35 of 40, VSS 35 of 35). The
-       sign-off command judges IR drop only on a routed layout; on the
-       routed narrowed top before fill, with the partitions' power, the
-       worst rail read 2.20% against 2.5% (narrow_01). The whole run is
-       still to come.
+     - closed: the kept pads are listed (VDD 35 of 40, VSS 35 of 35). The
+       ``ir`` check of narrow_02 in the release run (release_01) passed, with
+       the top at 2.20% against its 2.5% share and the partition at 0.37%
+       (part_full_09). The sign-off command judges IR drop only on a routed
+       layout, so the first reading on the narrowed grid was taken on the
+       routed top before fill (narrow_01), not right after the grid was
+       built.
    * - NR-4
      - The exit criteria ask for both revisions' partition and top
        databases, and the hand-off held GDS, LEF, Liberty, netlist, SPEF,
@@ -270,9 +280,9 @@ Hornworm-TFO specification and Hornworm-TFO interface.
        the base top and the narrowed top. One partition folder serves both
        revisions, as the integration notes state.
      - ``make handoff``, run on the released layouts of both revisions.
-     - open: make handoff wrote all three folders with their databases on
-       the layouts of top_full_04 and narrow_01; the released layouts are
-       still to come.
+     - closed: make handoff wrote the three folders, each with its routed
+       database, on the released layouts of release_01 (runs/release_01.rst,
+       section 5).
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,
 ``reset_tim``, ``backpressure``, ``malformed``, ``one_user``, ``filter``,

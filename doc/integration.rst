@@ -80,10 +80,11 @@ clocks, one bit per two-flop synchronizer (specification, section 9.1). The
 effect of each reset alone is given in the specification, section 9.2, and
 the outcome at the ports in the interface specification, section 8.
 
-The core_clk tree of the base top has a latency of 474.0 ps at SS (run
-top_full_05). The skew across both levels is 55.0 ps at SS and 35.2 ps at FF
-in the base revision and 65.1 ps and 42.4 ps in the narrowed one, against
-the specification's 100 ps (runs signoff_01 and narrow_01).
+The core_clk tree of the base top has a latency of 474.0 ps at SS, and the
+narrowed top's 435.4 ps (runs top_full_06 and narrow_02). The skew across
+both levels is 55.0 ps at SS and 35.2 ps at FF in the base revision and
+65.1 ps and 42.4 ps in the narrowed one, against the specification's 100 ps
+(release run release_01).
 
 4 Port budgets
 ==============
@@ -172,11 +173,13 @@ Top          2.5%     2.19%            2.20%
 Total        3.0%     2.56%            2.57%
 ===========  =======  ===============  ================================
 
-The partition's figure is from run part_full_08 and the top's from run
-top_full_05 (runs/signoff_01.rst). The loaded power of the base top is
-162.2 mW, with 32.1 mW in each partition. The narrowed top's figure is from
-its IR run with the partitions' power of part_full_08 (runs/narrow_01.rst),
-before fill and without its whole sign-off run.
+The figures are from the release run (runs/release_01.rst): the
+partition's from part_full_09, the base top's from top_full_06 and the
+narrowed top's from narrow_02, each top drawing every partition's power of
+part_full_09 at its M5 supply pins. The loaded power of the base top is
+162.2 mW and of the narrowed top 160.8 mW, with 32.1 mW in each partition.
+The narrowed top is fed from 35 of the base's 40 VDD pads and all 35 VSS
+pads, those that lie wholly inside its die.
 
 8 Scan
 ======
@@ -197,8 +200,7 @@ The chains hold 19,637 flip-flops. Chain 19 returns its pattern inverted.
 Synchronizer flip-flops are on no chain. The base revision orders each top
 chain by clock leaf after its tree; the narrowed revision keeps the base's
 order flop by flop, so both take the same patterns. The shift simulation
-through every chain passed on both revisions (runs signoff_01 and
-narrow_01).
+through every chain passed on both revisions (release run release_01).
 
 9 Typical-only SRAM views
 =========================
@@ -206,18 +208,24 @@ narrow_01).
 The SRAM macros have typical views only, and the constraints derate their
 delays by 10% both ways. The following figures rest on them and are
 estimates: every slack through an SRAM at SS or FF, the loaded power, the
-idle-power ratio of 6.95% (run signoff_01), and the IR drop of section 7.
+idle-power ratios of 6.95% and 6.72% (release run release_01), and the IR
+drop of section 7.
 
 10 Open items
 =============
 
-The narrowed revision is built and passes its slack, electrical, frozen,
-die-goal and pin checks and the own checks run on it (runs/narrow_01.rst).
-Its whole sign-off run and the release runs are open, so it is not signed
-off.
-Both revisions also carry the following open points:
+Both revisions are signed off at release 1.0 (runs/release_01.rst, commit
+6f766aa): SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow with the
+sign-off command's release bars, and every own check passing on both. No
+sign-off item is open. Both revisions carry the following open points, none
+of which a sign-off item judges:
 
-- one parasitic extraction serves all three corners
+- one parasitic extraction serves all three corners (section 2)
 - the constraint files depend on a procedure of the sign-off installation
   for the mean clock arrival (section 4)
 - figures through the SRAMs are estimates (section 9)
+- the top's hold slack is thin at the partitions' scan inputs: +2.3 ps by
+  the partition's model and +1.7 ps flat in the base, +3.3 ps flat in the
+  narrowed top
+- the power figures come from runs without cell delays, and the DRC deck
+  ran on samples of windows, as the sign-off command draws them

@@ -27,22 +27,22 @@ The figures are given in the following table. The partition's report for
 the slack run was that of part_full_05, whose models the slack does not use
 for the partition's power.
 
-================================  ==========================  ==========================
-Figure                            narrow_01                   Base, top_full_04
-================================  ==========================  ==========================
-Die                               355.212 × 241.92 µm         386.10 × 241.92 µm
-Die area goal                     85,933 µm2 (at most 85,935)  93,405 µm2 (at most 93,410)
-Setup slack, SS                   +42.2 ps                    +46.9 ps
-Hold slack, FF                    +8.1 ps                     +2.3 ps
-Frozen (ports, logic, pin order   PASS, 5 of 5                not applicable
+================================  ============================  ==========================
+Figure                            narrow_01                     Base, top_full_04
+================================  ============================  ==========================
+Die                               355.212 × 241.92 µm           386.10 × 241.92 µm
+Die area goal                     85,933 µm2 (at most 85,935)   93,405 µm2 (at most 93,410)
+Setup slack, SS                   +42.2 ps                      +46.9 ps
+Hold slack, FF                    +8.1 ps                       +2.3 ps
+Frozen (ports, logic, pin order   PASS, 5 of 5                  not applicable
 and shapes, east pins excepted)
-Electrical                        PASS, 13 of 13              PASS, 13 of 13
-Pins against the base pin file    PASS, 636 pins, east edge   PASS
+Electrical                        PASS, 13 of 13                PASS, 13 of 13
+Pins against the base pin file    PASS, 636 pins, east edge     PASS
                                   moved 30.888 µm, pitch kept
-Scan chains                       base order, 6,357 flops     reordered by leaf
-Bump pads kept                    VDD 35 of 40, VSS 35 of 35  all
-IR drop, worst rail               2.20 %                      2.19%
-================================  ==========================  ==========================
+Scan chains                       base order, 6,357 flops       reordered by leaf
+Bump pads kept                    VDD 35 of 40, VSS 35 of 35    all
+IR drop, worst rail               2.20 %                        2.19%
+================================  ============================  ==========================
 
 The frozen check counted 6,033 cells added, 6,562 removed and 2,440 resized
 against the base, all of them buffers or sizes, with the logic unchanged.
@@ -143,6 +143,7 @@ runs/signoff.csv: setup slack 0.042242 ns, hold slack 0.008144 ns, die
 5 Not run
 ---------
 
-DRC and the mutants on the narrowed revision, the whole make signoff with
-SIGNOFF_REVISIONS="base narrow" and the release runs were not part of this
-run; they are in the release run.
+DRC and the mutants on the narrowed revision, the whole make signoff of
+both revisions and the release runs were not part of this run. They ran in
+the release run (runs/release_01.rst), where the narrowed revision's whole
+run narrow_02 ended in SIGNOFF PASS with the release bars.

@@ -14,35 +14,38 @@ and both corners on extracted parasitics, the global router's overflow and
 the count of DRC markers. Utilization is standard-cell area, taps included,
 over the rows, which the floorplan cuts around macros and their halos.
 
-================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
-Run               Level      RTL          Stage        WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Area (um2)  Utilization
-================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
-place_part_01     tfo_part   cdc68d3 (1)  placed       +25.0     0         not run   not run     not    4,420       38.8 %
-place_part_02     tfo_part   cdc68d3 (1)  placed       +11.1     0         not run   not run     not    4,397       48.6 %
-place_top_01      tfo_top    cdc68d3 (1)  placed       -35.4     -35.4     not run   not run     not    4,241       22.7 %
-place_top_02      tfo_top    cdc68d3 (1)  placed       +26.8     0         not run   not run     not    4,261       21.4 %
-place_top_03      tfo_top    618e271 (2)  placed       -95.7     -558.7    not run   not run     not    4,262       21.4 %
-place_top_04      tfo_top    618e271 (2)  placed       +78.4     0         not run   not run     not    4,248       21.4 %
-place_part_03     tfo_part   9aa3f0a      placed       +31.9     0         not run   not run     not    4,363       48.3 %
-place_top_05      tfo_top    9aa3f0a      placed       +67.8     0         not run   not run     not    4,255       21.5 %
-part_full_01      tfo_part   a5b9dba      GDS          +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
-part_full_02      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
-part_full_03      tfo_part   a5b9dba      sign-off     +26.3     0         +10.4     0 (3)       0      4,501       49.8 %
-part_trial_02     tfo_part   a5b9dba (4)  sign-off     +24.2     0         +10.0     0           0      4,485       52.6 %
-top_full_01       tfo_top    9aa3f0a      GDS          +71.1 (5) 0         +5.9      0           0      5,495       27.8 %
-part_full_04      tfo_part   f439bb5      sign-off     +27.7     0         +10.4     0           0      4,472       52.6 %
-top_full_02       tfo_top    f439bb5      sign-off     +58.0 (5) 0         +7.6      0           0      5,360       24.4 %
-part_full_05      tfo_part   f439bb5      sign-off     +27.9     0         +8.6      0           0      4,447       52.3 %
-top_full_03       tfo_top    f439bb5      sign-off     +81.1 (5) 0         +7.0      0           0      5,391       24.5 %
-part_full_06      tfo_part   f439bb5      sign-off     +27.9     0         +8.6      0           0      4,447       52.3 %
-top_hold_01       tfo_top    f439bb5 (6)  slack        +50.1 (5) 0         +9.1      0           not    not run     not run
-top_hold_02       tfo_top    f439bb5 (6)  slack        +47.9 (5) 0         +8.3      0           not    not run     not run
-part_full_07      tfo_part   f439bb5 (6)  recorded     +25.6     0         +6.1      0           not    4,350       52.0 %
-top_full_04       tfo_top    f439bb5 (6)  recorded     +46.9 (5) 0         +2.3      0           not    4,498       21.5 %
-narrow_01         tfo_top    f439bb5 (6)  slack        +42.2 (5) 0         +8.1      0           not    4,433       20.9 %
-part_full_08      tfo_part   f439bb5 (6)  sign-off     +25.6     0         +6.1      0           0      4,350       52.0 %
-top_full_05       tfo_top    f439bb5 (6)  sign-off     +46.9 (5) 0         +2.3      0           0      4,498       21.5 %
-================  =========  ===========  ===========  ========  ========  ========  ==========  =====  ==========  ===========
+=============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+Run            Level     RTL          Stage     WNS (ps)   TNS (ps)  Hold     Overflow  DRC  Area (um2)  Utilization
+=============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+place_part_01  tfo_part  cdc68d3 (1)  placed    +25.0      0         not run  not run   not  4,420       38.8 %
+place_part_02  tfo_part  cdc68d3 (1)  placed    +11.1      0         not run  not run   not  4,397       48.6 %
+place_top_01   tfo_top   cdc68d3 (1)  placed    -35.4      -35.4     not run  not run   not  4,241       22.7 %
+place_top_02   tfo_top   cdc68d3 (1)  placed    +26.8      0         not run  not run   not  4,261       21.4 %
+place_top_03   tfo_top   618e271 (2)  placed    -95.7      -558.7    not run  not run   not  4,262       21.4 %
+place_top_04   tfo_top   618e271 (2)  placed    +78.4      0         not run  not run   not  4,248       21.4 %
+place_part_03  tfo_part  9aa3f0a      placed    +31.9      0         not run  not run   not  4,363       48.3 %
+place_top_05   tfo_top   9aa3f0a      placed    +67.8      0         not run  not run   not  4,255       21.5 %
+part_full_01   tfo_part  a5b9dba      GDS       +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_full_02   tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_full_03   tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_trial_02  tfo_part  a5b9dba (4)  sign-off  +24.2      0         +10.0    0         0    4,485       52.6 %
+top_full_01    tfo_top   9aa3f0a      GDS       +71.1 (5)  0         +5.9     0         0    5,495       27.8 %
+part_full_04   tfo_part  f439bb5      sign-off  +27.7      0         +10.4    0         0    4,472       52.6 %
+top_full_02    tfo_top   f439bb5      sign-off  +58.0 (5)  0         +7.6     0         0    5,360       24.4 %
+part_full_05   tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
+top_full_03    tfo_top   f439bb5      sign-off  +81.1 (5)  0         +7.0     0         0    5,391       24.5 %
+part_full_06   tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
+top_hold_01    tfo_top   f439bb5 (6)  slack     +50.1 (5)  0         +9.1     0         not  not run     not run
+top_hold_02    tfo_top   f439bb5 (6)  slack     +47.9 (5)  0         +8.3     0         not  not run     not run
+part_full_07   tfo_part  f439bb5 (6)  recorded  +25.6      0         +6.1     0         not  4,350       52.0 %
+top_full_04    tfo_top   f439bb5 (6)  recorded  +46.9 (5)  0         +2.3     0         not  4,498       21.5 %
+narrow_01      tfo_top   f439bb5 (6)  slack     +42.2 (5)  0         +8.1     0         not  4,433       20.9 %
+part_full_08   tfo_part  f439bb5 (6)  sign-off  +25.6      0         +6.1     0         0    4,350       52.0 %
+top_full_05    tfo_top   f439bb5 (6)  sign-off  +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
+part_full_09   tfo_part  f439bb5 (6)  release   +25.6      0         +6.1     0         0    4,350       52.0 %
+top_full_06    tfo_top   f439bb5 (6)  release   +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
+narrow_02      tfo_top   f439bb5 (6)  release   +42.2 (5)  0         +8.1     0         0    4,433       20.9 %
+=============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
 618e271, with RTL changes not yet committed. The partition's is that of the
@@ -95,3 +98,7 @@ narrow_01 is the narrowed revision on top_full_04 (runs/narrow_01.rst).
 part_full_08 and top_full_05 are the whole runs of one make signoff from a
 clean clone (runs/signoff_01.rst), whose layouts are byte-identical to
 part_full_07 and top_full_04 but for the GDS time stamps.
+part_full_09, top_full_06 and narrow_02 are the whole runs, with the
+release bars, of one make signoff of both revisions from a clean clone of
+commit 6f766aa (runs/release_01.rst): release 1.0. Their figures equal those
+of part_full_08, top_full_05 and narrow_01.

@@ -112,7 +112,7 @@ Registers (other).
     the tree's depth and stays.
 
 3 A fault found on the way
--------------------------
+--------------------------
 
 The first layouts with the reordered chains failed the partition's workload
 on its routed netlist in the sign-off power check (report beat 0 wrong), and

@@ -13,56 +13,73 @@ hardened partitions and 15 SRAM macros. The specification is
 
 ![Routed top level, run top_full_05](runs/layout_tfo_top_routed.png)
 
-The picture shows the routed top level of run top_full_05 (commit 94e46a1),
-without its supply straps: the west column with the top's logic and three
-SRAMs, the four partitions, the channels with the repeater registers, the
-free east strip kept for the narrowed revision and the east column of output
+The picture shows the routed top level of the base revision without its
+supply straps, drawn from run top_full_05 (commit 94e46a1); drawn again from
+the release run top_full_06 (commit 6f766aa), it is the same pixel for
+pixel. It shows the west column with the top's logic and three SRAMs, the
+four partitions, the channels with the repeater registers, the free east
+strip that the narrowed revision cedes and the east column of output
 registers.
 
 ## Status
 
-The RTL is frozen at commit f439bb5 and passes all twelve bench runs. The
-base revision is signed off: one `make signoff` from a clean clone with an
-empty build folder (runs/signoff_01.rst, commit 94e46a1) rebuilt both levels
-to GDS and ended with SIGNOFF PASS on the partition (part_full_08) and on
-the top (top_full_05), with every own check passing and the record check
-passing at both levels. The outline frozen with the RTL is in section 11.6
-of the specification.
+**Release 1.0, commit 6f766aa.** Both revisions are signed off. One `make
+signoff` from a clean clone of commit 6f766aa with an empty build folder
+(runs/release_01.rst) rebuilt the partition, the base top and the narrowed
+top to GDS and ended with SIGNOFF PASS on `tfo_part` (part_full_09),
+`tfo_top` (top_full_06) and `tfo_top_narrow` (narrow_02), each with the
+sign-off command's release bars (`--release`) and the lock check passing,
+and with all 44 own-check and build items of both revisions passing. The RTL
+is frozen at commit f439bb5 and passes all twelve bench runs. The outline
+frozen with the RTL is in section 11.6 of the specification, and the notes
+for chip integration are in [doc/integration.rst](doc/integration.rst).
 
-The narrowed revision is built by make (`make layout-top-narrow`) and
-passes its slack, electrical, frozen, placement, die-goal, IR and pin checks
-and every own check (runs/narrow_01.rst, commit 1290b0e). Its whole sign-off run and the
-release runs are not run yet, so it is not signed off; the item stays in
-`signoff/pending`.
+Closed: every target in the table below, for both revisions; the narrowed
+revision built by make from the base's routed top, with its own
+configuration, die goal and `[frozen]` table; the pin comparison between the
+revisions; `make handoff` for both revisions. `signoff/pending` holds no
+row, and the bench has no open item.
+
+Open, none of them a sign-off item: every figure through the SRAMs rests on
+their typical-only views and is an estimate, as are the power figures, which
+come from runs without cell delays; one parasitic extraction serves all
+three corners, since the kit has one set of RC rules; the top's hold slack
+is thin at the partitions' scan inputs (+2.3 ps by the partition's model,
++1.7 ps flat in the base); the DRC deck runs on samples of windows, as the
+sign-off command draws them. The rest is in section 10 of the integration
+notes.
 
 The following table gives the specification's targets against the measured
-results, with the run and commit that produced each figure. Timing views of
-the SRAMs are typical-only, so figures through them are estimates.
+results. Every figure is from run release_01 at commit 6f766aa, unless a
+row names another run.
 
-| Target | Specification | Base revision | Narrowed revision | Run (commit) |
-|---|---|---|---|---|
-| Sustained throughput | at least 8 REs per cycle | 8.0 | same netlists | part_full_08, top_full_05 (94e46a1) |
-| Latency, west to east | at most 18 cycles | 17 | same netlists | part_full_08, top_full_05 (94e46a1) |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +25.6 ps partition, +46.9 ps top by the partition's model, +17.4 ps flat | +42.2 ps top, +13.7 ps flat | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| Hold at FF | slack at least 0 | +6.1 ps partition, +2.3 ps top, +1.7 ps flat | +8.1 ps top, +3.3 ps flat | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| SLVT share per level | at most 32% | 13.0% partition, 2.4% top (routed) | 1.5% top | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| core_clk skew across the hierarchy | at most 100 ps | 55.0 ps at SS, 35.2 ps at FF (flat, both modes) | 65.1 ps at SS, 42.4 ps at FF | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| Idle standard-cell power | at most 15% of full load | 6.95% (estimate, typical-only SRAM views) | 6.72% (estimate) | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| Partition utilization, routed | 54% within 3 points | 52.0% | same partition | signoff_01 (94e46a1) |
-| Channels between partitions | at most 12 um | 11.99 um | 11.99 um | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.19% top plus 0.37% partition | 2.20% top plus 0.37% partition | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | 355.212 x 241.92 um | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| Pins against the base | N, S, W unmoved, E order and spacing kept | pass | pass, east edge 30.888 um in | signoff_01 (94e46a1), narrow_01 (1290b0e) |
-| Cells, first synthesis | 26,000 partition, 16,000 top | 29,226 partition, 21,164 top | same netlists | signoff_01 (94e46a1) |
-| Sign-off | SIGNOFF PASS at every level | PASS, both levels | not run | signoff_01 (94e46a1) |
+| Target | Specification | Base revision | Narrowed revision |
+|---|---|---|---|
+| Sustained throughput | at least 8 REs per cycle | 8.0 | 8.0 |
+| Latency, west to east | at most 18 cycles | 17 | 17 |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +25.6 ps partition, +46.9 ps top by the partition's model, +17.4 ps flat | +42.2 ps top, +13.7 ps flat |
+| Hold at FF | slack at least 0 | +6.1 ps partition, +2.3 ps top, +1.7 ps flat | +8.1 ps top, +3.3 ps flat |
+| SLVT share per level | at most 32% | 13.0% partition, 2.4% top (routed) | 1.5% top |
+| core_clk skew across the hierarchy | at most 100 ps | 55.0 ps at SS, 35.2 ps at FF (flat, both modes) | 65.1 ps at SS, 42.4 ps at FF |
+| Idle standard-cell power | at most 15% of full load | 6.95% (estimate, typical-only SRAM views) | 6.72% (estimate) |
+| Partition utilization, routed | 54% within 3 points | 52.0% | same partition |
+| Channels between partitions | at most 12 um | 11.99 um | 11.99 um |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.19% top plus 0.37% partition | 2.20% top plus 0.37% partition |
+| Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | 355.212 x 241.92 um |
+| Pins against the base | N, S, W unmoved, E order and spacing kept | pass, 0 dbu from the base pin file | pass, 0 dbu difference, east edge 30.888 um in |
+| Cells, first synthesis | 26,000 partition, 16,000 top | 29,226 partition, 21,164 top | same netlists |
+| Sign-off | SIGNOFF PASS at every level | PASS with --release, partition and top | PASS with --release |
 
 Every layout run and sign-off run is listed in [runs/table.rst](runs/table.rst),
-each with a record of its own. The sign-off run of the base revision with
-its own checks is [runs/signoff_01.rst](runs/signoff_01.rst), the top's
-repair by class (crosstalk buffering off, hold buffers by endpoint class) is
+each with a record of its own. The release run is
+[runs/release_01.rst](runs/release_01.rst); the base revision's first clean
+sign-off is [runs/signoff_01.rst](runs/signoff_01.rst), the top's repair by
+class (crosstalk buffering off, hold buffers by endpoint class) is
 [runs/top_hold_01.rst](runs/top_hold_01.rst), and the narrowed revision's
-first layout is [runs/narrow_01.rst](runs/narrow_01.rst). Open items are in
-`signoff/pending`.
+first layout is [runs/narrow_01.rst](runs/narrow_01.rst). The narrowed
+revision is drawn in
+[runs/layout_tfo_top_narrow_routed.png](runs/layout_tfo_top_narrow_routed.png)
+(run narrow_01, commit 1290b0e).
 
 ## Running
 

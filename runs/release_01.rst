@@ -132,18 +132,19 @@ table.
 ==================================  ====================  ====================
 Figure                              Base (top_full_06)    Narrowed (narrow_02)
 ==================================  ====================  ====================
-Flat setup, func and shift, SS      +17.4 ps              +13.7 ps
-Flat hold, func and shift, FF       +1.7 ps               +3.3 ps
+Flat setup, SS (func; shift above)  +17.4 ps              +13.7 ps
+Flat hold, FF (func and shift)      +1.7 ps               +3.3 ps
 core_clk skew, SS / FF (flat)       55.0 / 35.2 ps        65.1 / 42.4 ps
 Idle-power ratio (estimate)         6.95 %                6.72 %
 SLVT share, routed top              2.4 % of 30,026       1.5 % of 29,497
 Widest channel                      11.99 um              11.99 um
-Scan shift, every chain             20 chains, 19,637     20 chains, 19,637
+Scan shift, every chain             19,637 flops          19,637 flops
 Reset simulation, routed netlist    pass (21 edges)       pass (21 edges)
 Pin comparison with the base        pass                  pass, east edge -30.888 um
 ==================================  ====================  ====================
 
-The pin comparison of the narrowed top read a largest difference of 0 dbu
+The scan shift simulation ran through all 20 chains of each revision. The
+pin comparison of the narrowed top read a largest difference of 0 dbu
 on all 73 north, 41 south and 262 west pins, and on the 260 east pins in
 order, y and depth from the edge, with the pitch kept on 259 of 259 gaps.
 

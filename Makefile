@@ -30,7 +30,7 @@ help:
 	@echo "Bench:     bench-part bench-top"
 	@echo "Sign-off:  signoff (every level rebuilt, then every item), signoff-summary (last statuses)"
 	@echo "Groups:    signoff-top flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist"
-	@echo "Reports:   hold-classes"
+	@echo "Reports:   hold-classes clock-baseline (CLOCK_BASELINE_TOP=base or narrow)"
 	@echo "CI:        ci"
 	@echo "Items:"
 	@echo "$(SIGNOFF_ITEMS)" | fmt -w 90 | sed 's/^/           /'
@@ -579,7 +579,7 @@ $(SIGNOFF_SUMMARY)/own-idle-power-%.status:
 # A report, not an item: the top's cells by kind and its hold buffers by the
 # endpoint class that each protects, one session per mode and corner, with
 # the partitions' timing models (runs/top_hold_01.rst).
-HOLD_CLASSES_OUT = $(CHECKS_OUT)/hold_classes
+HOLD_CLASSES_OUT ?= $(CHECKS_OUT)/hold_classes
 
 .PHONY: hold-classes
 hold-classes: THREADS = $(CHECK_THREADS)
@@ -597,6 +597,43 @@ hold-classes:
 	        cat $(HOLD_CLASSES_OUT)/$${mode}_$$corner.txt 2>/dev/null || status=1; \
 	    done; \
 	done; exit $$status
+
+# ---- core_clk baseline ----
+# A report, not an item: the flat core_clk arrivals by group at SS and FF,
+# the partitions' clock gates and pins, the clock tree paths of the
+# partition's timing model, tree cells and levels, the hold classes above and
+# standard-cell power by level, for one top revision. Power is read from the
+# load and idle runs in CLOCK_POWER_RUNS and is not run again. Any figure
+# that cannot be read fails the report.
+CLOCK_BASELINE_TOP ?= base
+CLOCK_BASELINE_DIR ?= $(CHECKS_OUT)/clock_baseline
+CLOCK_POWER_RUNS   ?= $(CHECKS_OUT)
+BASELINE_NAME       = $(if $(filter narrow,$(CLOCK_BASELINE_TOP)),tfo_top_narrow,tfo_top)
+BASELINE_LAYOUT     = $(if $(filter narrow,$(CLOCK_BASELINE_TOP)),$(CHECK_TOP_BUILD)/flow_layout/tfo_top_narrow,$(CHECK_TOP_LAYOUT))
+BASELINE_RESULTS    = $(BASELINE_LAYOUT)/results/asap7/tfo_top/base
+BASELINE_OUT        = $(CLOCK_BASELINE_DIR)/$(BASELINE_NAME)
+
+.PHONY: clock-baseline
+clock-baseline: THREADS = $(CHECK_THREADS)
+clock-baseline: REVISION_NETLIST = $(BASELINE_RESULTS)/6_final.v
+clock-baseline: REVISION_SPEF = $(BASELINE_RESULTS)/6_final.spef
+clock-baseline: FLAT_OUT = $(BASELINE_OUT)
+clock-baseline:
+	@case "$(CLOCK_BASELINE_TOP)" in base|narrow) ;; \
+	    *) echo "clock_baseline: FAIL: CLOCK_BASELINE_TOP is $(CLOCK_BASELINE_TOP), not base or narrow"; exit 1;; esac
+	@mkdir -p $(BASELINE_OUT)
+	@echo "clock baseline: $(BASELINE_NAME) from $(BASELINE_RESULTS)"
+	@$(MAKE) --no-print-directory hold-classes CHECK_TOP_LAYOUT=$(BASELINE_LAYOUT) \
+	    HOLD_CLASSES_OUT=$(BASELINE_OUT)/hold_classes > $(BASELINE_OUT)/hold_classes.log 2>&1 \
+	    || { tail -n 5 $(BASELINE_OUT)/hold_classes.log; \
+	         echo "clock_baseline: FAIL: hold classes of $(BASELINE_NAME) ($(BASELINE_OUT)/hold_classes.log)"; exit 1; }
+	@( $(call flat_session,scripts/clock_baseline.tcl,func,slow) ) && \
+	    ( $(call flat_session,scripts/clock_baseline.tcl,func,fast) )
+	@$(CHECK_PIN) python3 scripts/clock_baseline.py --revision $(BASELINE_NAME) \
+	    --session slow=$(BASELINE_OUT)/clock_baseline_func_slow.txt \
+	    --session fast=$(BASELINE_OUT)/clock_baseline_func_fast.txt \
+	    --views $(CHECK_PART)/views --hold $(BASELINE_OUT)/hold_classes --power $(CLOCK_POWER_RUNS) \
+	    --out $(BASELINE_OUT)/summary.txt
 
 # ---- flat timing and skew ----
 # Both levels' routed netlists and parasitics, the partition's read into each
@@ -620,7 +657,7 @@ env FLAT_LIBS="$(if $(filter slow,$(3)),$(LAYOUT_SLOW_LIBS),$(LAYOUT_FAST_LIBS))
     FLAT_REPORT=$(FLAT_OUT) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
     $(CHECK_PIN) $(call run_layout,$(1),$$log); \
 code=$$?; \
-grep -h -E '^(flat_timing|clock_skew): (PASS|FAIL)' $$log || echo "$(basename $(notdir $(1))): FAIL: no verdict in $$log"; \
+grep -h -E '^(flat_timing|clock_skew|clock_baseline): (PASS|FAIL|DONE)' $$log || echo "$(basename $(notdir $(1))): FAIL: no verdict in $$log"; \
 exit $$code
 endef
 

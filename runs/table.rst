@@ -102,3 +102,7 @@ part_full_09, top_full_06 and narrow_02 are the whole runs, with the
 release bars, of one make signoff of both revisions from a clean clone of
 commit 6f766aa (runs/release_01.rst): release 1.0. Their figures equal those
 of part_full_08, top_full_05 and narrow_01.
+
+clock_baseline_01 measures the core_clk structure of the release 1.0
+layouts (part_full_09, top_full_06 and narrow_02) and makes no layout, so the
+table has no row for it. Its record gives the figures.

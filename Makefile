@@ -621,6 +621,7 @@ clock-baseline: FLAT_OUT = $(BASELINE_OUT)
 clock-baseline:
 	@case "$(CLOCK_BASELINE_TOP)" in base|narrow) ;; \
 	    *) echo "clock_baseline: FAIL: CLOCK_BASELINE_TOP is $(CLOCK_BASELINE_TOP), not base or narrow"; exit 1;; esac
+	@rm -rf $(BASELINE_OUT)/hold_classes $(BASELINE_OUT)/clock_baseline_func_*.txt $(BASELINE_OUT)/summary.txt
 	@mkdir -p $(BASELINE_OUT)
 	@echo "clock baseline: $(BASELINE_NAME) from $(BASELINE_RESULTS)"
 	@$(MAKE) --no-print-directory hold-classes CHECK_TOP_LAYOUT=$(BASELINE_LAYOUT) \

@@ -13,7 +13,7 @@ The layouts are those of the release run release_01, one make signoff of
 both revisions from a clean clone of commit 6f766aa: the partition
 part_full_09, the base top top_full_06 and the narrowed top narrow_02,
 read from the release build folder without change. The report was made by
-``make clock-baseline`` at commit 829f7ba, once per revision, on cores 0 to
+``make clock-baseline`` at commit 4269805, once per revision, on cores 0 to
 3, and took about 45 s for each::
 
     make clock-baseline BUILD=RELEASE_BUILD CLOCK_BASELINE_DIR=OUT \
@@ -210,18 +210,21 @@ because every SRAM has a typical-only view.
 
 The report fails on any figure that it cannot read. With a copy of the
 partition's slow view in which the max clock tree path of the clock pin
-was renamed, the make ran both flat sessions and then stopped with exit 2::
+was renamed, the make at commit 829f7ba ran both flat sessions and then
+stopped with exit 2::
 
     clock_baseline: FAIL: /tmp/cb/badpart/views/tfo_part_slow.lib: pin core_clk has no max_clock_tree_path
     make: *** [Makefile:627: clock-baseline] Error 1
 
 The summary step alone, given a session table cut off in its tenth line,
 a table cut after its arrival groups and a missing power folder, failed
-each time with exit 1::
+each time with exit 1. An unknown revision (CLOCK_BASELINE_TOP=wide) stops
+the make before any session::
 
     clock_baseline: FAIL: /tmp/cb/trunc_slow.txt:10: cannot read 'where west_input     top '
     clock_baseline: FAIL: /tmp/cb/short_slow.txt: no partition pin
     clock_baseline: FAIL: /tmp/nonexistent/tfo_top.load/report.json: missing
+    clock_baseline: FAIL: CLOCK_BASELINE_TOP is wide, not base or narrow
 
 8 Not measured
 --------------

@@ -35,6 +35,14 @@ run_layout = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(
 # the first repair of each level. They are kept in the database.
 export LAYOUT_TOOL_SETTINGS := $(abspath tools/hooks/layout_settings.tcl)
 
+# Repair of the router's own on extracted wires, which both levels' hooks
+# after detailed routing source.
+export LAYOUT_ROUTED_REPAIR := $(abspath tools/hooks/routed_repair.tcl)
+
+# Layer and length settings of the router's own for the core_clk trunk,
+# which the trunk script sources once it has named the trunk's nets.
+export LAYOUT_TRUNK_ROUTING := $(abspath tools/hooks/trunk_routing.tcl)
+
 #==============================================================================
 # Synthesis
 #==============================================================================

@@ -493,7 +493,7 @@ SIGNOFF_ITEMS = $(PART_ITEMS) $(TOP_ITEMS)
 # Under make -j, a file that a rule writes beside its target is looked for
 # while that rule still runs, and make stops for want of a rule. These rules
 # name the files' makers.
-$(addprefix $(PART_VIEWS)/tfo_part_,slow.lib typical.lib fast.lib): $(PART_VIEWS)/tfo_part.lef ;
+$(addprefix $(PART_VIEWS)/tfo_part_,slow.lib typical.lib fast.lib slow_clock.txt typical_clock.txt fast_clock.txt): $(PART_VIEWS)/tfo_part.lef ;
 $(TOP_LAYOUT)/floorplan/floorplan.json: $(TOP_LAYOUT)/floorplan/floorplan.mk ;
 $(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/finish.done ;
 
@@ -579,7 +579,11 @@ $(SIGNOFF_SUMMARY)/own-idle-power-%.status:
 # A report, not an item: the top's cells by kind and its hold buffers by the
 # endpoint class that each protects, one session per mode and corner, with
 # the partitions' timing models (runs/top_hold_01.rst).
-HOLD_CLASSES_OUT ?= $(CHECKS_OUT)/hold_classes
+# HOLD_CLASSES_STAGE=4_1_cts reads the top after the tree and its repair,
+# on wires estimated from the placement.
+HOLD_CLASSES_OUT   ?= $(CHECKS_OUT)/hold_classes
+HOLD_CLASSES_STAGE ?= 6_final
+HOLD_CLASSES_SPEF   = $(if $(filter 6_final,$(HOLD_CLASSES_STAGE)),$(CHECK_TOP_RESULTS)/6_final.spef,estimate)
 
 .PHONY: hold-classes
 hold-classes: THREADS = $(CHECK_THREADS)
@@ -589,7 +593,7 @@ hold-classes:
 	for corner in slow fast; do \
 	    case $$corner in slow) libs="$(LAYOUT_SLOW_LIBS)";; fast) libs="$(LAYOUT_FAST_LIBS)";; esac; \
 	    for mode in func shift; do \
-	        env HOLD_ODB=$(CHECK_TOP_RESULTS)/6_final.odb HOLD_SPEF=$(CHECK_TOP_RESULTS)/6_final.spef \
+	        env HOLD_ODB=$(CHECK_TOP_RESULTS)/$(HOLD_CLASSES_STAGE).odb HOLD_SPEF=$(HOLD_CLASSES_SPEF) PLATFORM_DIR=$(PLATFORM) \
 	            HOLD_LIBS="$$libs $(CHECK_MACRO_LIBS) $(CHECK_PART)/views/tfo_part_$$corner.lib" \
 	            HOLD_SDC=$(CHECK_SDC_DIR)/tfo_top_$$mode.sdc HOLD_MODE=$$mode HOLD_CORNER=$$corner \
 	            HOLD_REPORT=$(HOLD_CLASSES_OUT)/$${mode}_$$corner.txt \

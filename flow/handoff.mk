@@ -70,7 +70,7 @@ define handoff_files
 rm -rf $(1) && mkdir -p $(1) && \
     cp $(3) $(1)/$(2).odb && \
     cp $(4) $(1)/$(2).gds && \
-    cp $(5)/$(2).lef $(HANDOFF_CORNERS:%=$(5)/$(2)_%.lib) $(1)/ && \
+    cp $(5)/$(2).lef $(HANDOFF_CORNERS:%=$(5)/$(2)_%.lib) $(HANDOFF_CORNERS:%=$(5)/$(2)_%_clock.txt) $(1)/ && \
     cp $(6) $(1)/$(2).v && \
     for corner in $(HANDOFF_CORNERS); do cp $(7) $(1)/$(2)_$$corner.spef || exit 1; done && \
     cp $(9) $(1)/ && \
@@ -89,6 +89,7 @@ define handoff_readme
   echo "  $(2)_slow.lib         timing model, SS, 0.63 V, 100 C"; \
   echo "  $(2)_typical.lib      timing model, TT, 0.70 V, 25 C"; \
   echo "  $(2)_fast.lib         timing model, FF, 0.77 V, 0 C"; \
+  echo "  $(2)_CORNER_clock.txt register clock arrival behind the clock pin, per corner"; \
   echo "  $(2).v                routed netlist"; \
   echo "  $(2)_slow.spef        parasitics, SS"; \
   echo "  $(2)_typical.spef     parasitics, TT"; \

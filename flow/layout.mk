@@ -151,7 +151,7 @@ $(PART_LAYOUT)/grt.done: $(PART_LAYOUT)/cts.done flow/tfo_part/post_global_route
 	@touch $@
 
 # ---- detailed routing, antennas and fill ----
-$(PART_LAYOUT)/route.done: $(PART_LAYOUT)/grt.done flow/tfo_part/post_detail_route.tcl
+$(PART_LAYOUT)/route.done: $(PART_LAYOUT)/grt.done flow/tfo_part/post_detail_route.tcl $(LAYOUT_ROUTED_REPAIR)
 	@echo "layout: tfo_part detailed routing, repair, antenna repair and fill"
 	@$(call restart_at,$(PART_RESULTS)/5_2_route.odb,$(PART_LAYOUT)/grt.done)
 	@$(call stock_flow,tfo_part,$(PART_LAYOUT),$(PART_NETLIST),$(PART_FUNC_SDC)) route \
@@ -246,13 +246,14 @@ TOP_PART_SETTINGS  =  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) PART_TIMING=$(absp
 TOP_FINAL_DEF      =  $(TOP_LAYOUT)/tfo_top_final.def
 TOP_FINAL_GDS      =  $(TOP_RESULTS)/6_final.gds
 
-# ---- partition timing for the tree ----
-# The layout reads copies of the partition's models in which the clock pin's
-# max clock tree path is its min one, since the tree builder balances
-# against the max path and that runs past the partition's registers.
-$(TOP_PART_TIMING)/tfo_part_%.lib: $(TOP_PART_VIEWS)/tfo_part_%.lib flow/tfo_top/balance_view.py
+# ---- partition timing ----
+# The layout reads the partition's own models. The trunk reaches the
+# partition gates by script, and the tree builder sees no partition, so the
+# hold repair times the partition's inputs against its real clock tree
+# paths, as sign-off does.
+$(TOP_PART_TIMING)/tfo_part_%.lib: $(TOP_PART_VIEWS)/tfo_part_%.lib
 	@mkdir -p $(@D)
-	@python3 flow/tfo_top/balance_view.py $< $@
+	@cp $< $@
 
 # ---- floorplan ----
 $(TOP_LAYOUT)/floorplan/floorplan.mk: $(TOP_NETLIST) $(TOP_PART_VIEWS)/tfo_part.lef $(FLOORPLAN_PY)
@@ -309,7 +310,8 @@ layout-top: $(TOP_FLOORPLAN_DEF) $(TOP_PLACED_DEF)
 # The SRAM clock pins, the repair behind the tree and the constraints read
 # again are in the hooks.
 $(TOP_LAYOUT)/cts.done: $(TOP_LAYOUT)/place.done flow/tfo_top/pre_cts.tcl flow/tfo_top/post_cts.tcl $(TOP_PART_LIBS) \
-                        flow/scripts/scan_leaf_order.tcl $(LAYOUT_TOOL_SETTINGS)
+                        flow/tfo_top/clock_trunk.tcl flow/tfo_top/clock_balance.tcl $(TOP_PART_VIEWS)/tfo_part_slow_clock.txt \
+                        flow/scripts/scan_leaf_order.tcl $(LAYOUT_TOOL_SETTINGS) $(LAYOUT_TRUNK_ROUTING)
 	@echo "layout: tfo_top clock tree and repair"
 	@$(call restart_at,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_LAYOUT)/place.done)
 	@$(call stock_flow,tfo_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_FUNC_SDC),$(TOP_PART_SETTINGS)) \
@@ -319,8 +321,9 @@ $(TOP_LAYOUT)/cts.done: $(TOP_LAYOUT)/place.done flow/tfo_top/pre_cts.tcl flow/t
 # ---- routing ----
 # Global routing fails on overflow, so detailed routing starts only from a
 # clean global route. Antenna repair and fill cells are the stock steps.
-$(TOP_LAYOUT)/route.done: $(TOP_LAYOUT)/cts.done
+$(TOP_LAYOUT)/route.done: $(TOP_LAYOUT)/cts.done flow/tfo_top/post_detail_route.tcl $(LAYOUT_ROUTED_REPAIR)
 	@echo "layout: tfo_top global and detailed routing, fill"
+	@$(call restart_at,$(TOP_RESULTS)/5_2_route.odb,$(TOP_LAYOUT)/cts.done)
 	@$(call stock_flow,tfo_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_FUNC_SDC),$(TOP_PART_SETTINGS)) \
 	    route > $(TOP_LAYOUT)/route.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/route.log; exit 1; }
 	@touch $@

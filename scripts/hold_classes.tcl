@@ -17,7 +17,16 @@ foreach lib $::env(HOLD_LIBS) {
     read_liberty $lib
 }
 read_db $::env(HOLD_ODB)
-read_spef $::env(HOLD_SPEF)
+
+# A stage before routing is timed on wires estimated from its placement,
+# with the tree's wires as the flow estimates them.
+if {$::env(HOLD_SPEF) eq "estimate"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(HOLD_SPEF)
+}
 set block [ord::get_db_block]
 set corner $::env(HOLD_CORNER)
 set mode $::env(HOLD_MODE)

@@ -8,7 +8,11 @@
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+if {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)} {
+    repair_timing -setup -repair_tns 100 -skip_pin_swap
+} else {
+    repair_timing -setup -repair_tns 100
+}
 detailed_placement
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."

@@ -34,6 +34,35 @@ set corner $::env(VIEW_CORNER)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_${corner} $::env(VIEW_DIR)/${design}_${corner}.lib
 
+# ---- register clock arrival ----
+# The top balances its own leaves to the mean arrival at these registers,
+# which the model's clock tree paths do not state.
+if {$routed} {
+    with_output_to_variable units report_units
+    if {![regexp {time\s+1(p|n)?s} $units -> prefix]} {
+        error "write_views: cannot read the time unit from '[string trim $units]'"
+    }
+    set to_ps [expr {$prefix eq "p" ? 1.0 : 1000.0}]
+    set summary [open $::env(VIEW_DIR)/${design}_${corner}_clock.txt w]
+    puts $summary [format "%-10s %9s %9s %9s %9s %9s" clock registers early_ps late_ps min_ps max_ps]
+    foreach clock [all_clocks] {
+        set pins [all_registers -clock [get_name $clock] -edge_triggered -clock_pins]
+        if {![llength $pins]} {
+            continue
+        }
+        set early {}
+        set late {}
+        foreach pin $pins {
+            lappend early [expr {[get_property $pin arrival_min_rise] * $to_ps}]
+            lappend late [expr {[get_property $pin arrival_max_rise] * $to_ps}]
+        }
+        puts $summary [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f" [get_name $clock] [llength $pins] \
+            [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    }
+    close $summary
+}
+
 # ---- abstract ----
 # Every layer up to the partition's top one is blocked over the whole block,
 # whatever the stage has drawn on it, so the top routes only above. On the

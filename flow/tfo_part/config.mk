@@ -60,15 +60,17 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # can refer to the built tree. LAYOUT_SDC names the constraints there.
 export LAYOUT_SDC
 export PRE_CTS_TCL                   = $(FLOW_DIR)/tfo_part/pre_cts.tcl
-export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 \
+                                       -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/tfo_part/post_cts.tcl
 
 # ---- timing repair ----
-# Hold inside a block reads a few ps worse in the top's flat timing than
-# alone, so 5 ps of hold slack are kept here.
+# Hold inside the partition reads a few ps worse in the top's flat timing
+# than alone, and sign-off up to 3 ps below the flow, so 8 ps of hold slack
+# are kept here for an aim of 5 ps.
 export SETUP_SLACK_MARGIN            = 0
-export HOLD_SLACK_MARGIN             = 5
+export HOLD_SLACK_MARGIN             = 8
 
 # Repairs aim 10 % inside the slew and capacitance limits, because detailed
 # routing lengthens some nets past what global routing estimated.

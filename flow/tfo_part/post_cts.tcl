@@ -9,6 +9,35 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# ---- upper tree wires ----
+# Nets between tree buffers get double width and spacing on M4 and M5, so
+# that their delay does not follow neighbours or width variation. The leaf
+# nets at the registers keep the default rule.
+create_ndr -name clock_double -width {M4:M5 *2} -spacing {M4:M5 *2}
+set upper_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set tree_loads 0
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            incr tree_loads
+        } else {
+            incr other_loads
+        }
+    }
+    if {$tree_loads && !$other_loads} {
+        assign_ndr -ndr clock_double -net [$net getName]
+        incr upper_nets
+    }
+}
+puts "post_cts: $upper_nets upper tree nets on the double rule"
+
 # ---- scan chains by clock leaf ----
 source $::env(FLOW_DIR)/scripts/scan_leaf_order.tcl
 

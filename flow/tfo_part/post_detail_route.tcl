@@ -7,9 +7,7 @@
 # against 8 ps to spare at global routing, since those nets run round the
 # macros. The routed design is repaired on extracted parasitics and routed
 # again before fill.
-set_dont_use $::env(DONT_USE_CELLS)
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(LAYOUT_ROUTED_REPAIR)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min

@@ -65,22 +65,34 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # ---- clock tree ----
-# The tree is balanced against the partitions' insertion delay, which their
-# timing models state as min and max clock tree paths (see balance_view.py).
-# The clock pins' slew limit of the sign-off, 60 ps at the typical corner,
-# binds the tree's leaves. The repair waits for post_cts.tcl, where the port
+# clock_trunk.tcl, sourced before the tree, builds core_clk's trunk to the
+# partition gates and the leaf roots, and the tree builder builds only below
+# the leaf roots and on tim_clk. The clock pins' slew limit of the sign-off,
+# 60 ps at the typical corner, binds the leaves. The repair waits for
+# post_cts.tcl, where the leaves are balanced to the partitions and the port
 # budgets can refer to the built tree.
 export PRE_CTS_TCL                   = $(FLOW_DIR)/tfo_top/pre_cts.tcl
-export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 55
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -max_skew 15 -may_skew 0 -useful_skew 0 -max_sink_slew 55 \
+                                       -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/tfo_top/post_cts.tcl
+export SCAN_LEAF_ORDER               = 1
 export SETUP_SLACK_MARGIN            = 0
-# The hold margin covers the difference between the flow's last timing and
-# the sign-off's, which was 3 ps at most; the 8 ps uncertainty is kept on
-# top of it by the constraints.
-export HOLD_SLACK_MARGIN             = 5
+# The hold margin covers the aim of 5 ps, the gap from the flow's last
+# timing to the sign-off's (3 ps at most) and that from the partition's
+# model to flat timing (about 1 ps). Each ps more cost about 70 hold
+# buffers at global routing. The 8 ps uncertainty is kept on top of it by
+# the constraints.
+export HOLD_SLACK_MARGIN             = 9
 
 # ---- routing and finish ----
+# The stock flow drops its own margins before detailed routing, so the
+# repair there reads them under these names. That repair times extracted
+# wires, which leaves only the gap from the partition's model to flat
+# timing on top of the aim of 5 ps; at 9 ps it added 442 hold buffers.
 export MIN_CLK_ROUTING_LAYER         = M4
+export ROUTED_SETUP_MARGIN           = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN            = 6
+export POST_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/tfo_top/post_detail_route.tcl
 export PRE_FINAL_REPORT_TCL          = $(FLOW_DIR)/tfo_top/pre_final_report.tcl
 export SKIP_REPORT_METRICS           = 1

@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
 
 # ---- SRAM clock pins ----
 # Each SRAM gets a buffer of its own beside the leaf buffer of the nearest
-# register on its clock, fed from the same net, so that it is clocked with
-# the registers around it. Hung on the leaf net itself, an SRAM's clock pin
+# register on its clock, so that it is clocked with the registers around
+# it. Hung on the leaf net itself, an SRAM's clock pin
 # slowed that leaf's edges past the clock slew limit.
 set sram_count 0
 foreach entry $::sram_clock_pins {
@@ -70,6 +70,18 @@ foreach entry $::sram_clock_pins {
     }
     set feed [[$leaf_buffer findITerm A] getNet]
 
+    # Every SRAM input needs about 50 ps of hold at every corner, so the
+    # SRAM is fed one level ahead of its leaf, where the tree allows it.
+    set parent ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent ne "" && ![$parent isDoNotTouch] && [regexp {^(BUF|HB|CKBUF)} [[$parent getMaster] getName]]} {
+        set feed [[$parent findITerm A] getNet]
+    }
+
     set name "sram_clkbuf_$sram_count"
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -86,8 +98,15 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
+# ---- leaves against the partitions ----
+source $::env(FLOW_DIR)/tfo_top/clock_balance.tcl
+
 # ---- scan chains by clock leaf ----
-source $::env(FLOW_DIR)/scripts/scan_leaf_order.tcl
+# SCAN_LEAF_ORDER = 0 keeps the chains' order, as the narrowed revision
+# must, so that both revisions take the same test patterns.
+if {$::env(SCAN_LEAF_ORDER)} {
+    source $::env(FLOW_DIR)/scripts/scan_leaf_order.tcl
+}
 
 # ---- constraints with the built tree ----
 set ::clock_tree_built 1

@@ -72,3 +72,8 @@ if {![llength $::sram_clock_pins]} {
     error "pre_cts: no SRAM clock pin found"
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# ---- trunk ----
+# The trunk's cells and nets are held, so the tree builder keeps them and
+# builds below the leaf roots, gated branches included.
+source $::env(FLOW_DIR)/tfo_top/clock_trunk.tcl

@@ -13,12 +13,16 @@ include $(FLOW_DIR)/tfo_top/config.mk
 # stitched from the base, in its order, with the scan enable tree.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export SCAN_REPORT                   =
-export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tfo_top_narrow/post_detail_place.tcl
 
 # ---- repair ----
 # The logic is frozen at the base's: repairs may size and buffer, but swap
-# no pins and rebuild no cones of logic.
+# no pins and rebuild no cones of logic. The base's repair after placement
+# reads this too.
 export SKIP_PIN_SWAP                 = 1
 
 # ---- clock tree ----
-export POST_CTS_TCL                  = $(FLOW_DIR)/tfo_top_narrow/post_cts.tcl
+# The base's hooks build the trunk and leaves again for the narrowed
+# outline. The chains keep the base's order, so that both revisions shift
+# their flops alike and take the same test patterns; hold on the chains is
+# repaired by the hook's own repair.
+export SCAN_LEAF_ORDER               = 0

@@ -53,7 +53,46 @@ puts "narrow: removed $removed"
 # ---- clock tree and repair buffers ----
 # The base's tree, hold buffers and repair buffers all go, as the placement
 # that they were made for goes. The scan enable tree and the port buffers are
-# dont_touch and stay.
+# dont_touch and stay. The core_clk trunk, its leaf roots and pads are
+# released first and go too, and the partition gates are released, so that
+# the trunk script builds the trunk again from the port. The partitions do
+# not move, so it stands where it stood in the base.
+set released 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|east|leaf)} [$inst getName]] || [string match *u_gate.u_icg [$inst getName]]} {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+        incr released
+    }
+}
+puts "narrow: $released trunk cells and partition gates released"
+
+# The buffer removal leaves a buffer that a port drives, so the trunk's
+# buffers, leaf roots and pads go here, each one's loads moving to its
+# input net.
+set dissolved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk|east|leaf)} [$inst getName]]} {
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr dissolved
+}
+puts "narrow: $dissolved trunk buffers, leaf roots and pads removed"
 set buffers_before 0
 foreach inst [$block getInsts] {
     if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {

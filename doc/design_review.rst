@@ -9,8 +9,9 @@ Hornworm-TFO design review
 
 The faults found in the design reviews are listed in the following table, one
 row per finding. Rows DR-1 to DR-10 come from the review of the plan, rows
-R2-1 to R2-6 from the review of the plan as fixed, and rows NR-1 to NR-4 from
-the review of the plan for the narrowed revision. Each row gives the failing
+R2-1 to R2-6 from the review of the plan as fixed, rows NR-1 to NR-4 from
+the review of the plan for the narrowed revision, and rows CR-1 to CR-4 from
+the review of the plan for release 1.1's core_clk structure. Each row gives the failing
 case, its severity, the fix and the test or run that covers it. A row stays
 open until its run has landed and passes. A row marked as passing on the RTL
 has its bench run passing in simulation of the RTL. In the release run
@@ -283,6 +284,64 @@ specification and Hornworm-TFO interface.
      - closed: make handoff wrote the three folders, each with its routed
        database, on the released layouts of release_01 (runs/release_01.rst,
        section 5).
+   * - CR-1
+     - Of release 1.0's 4,600 top hold buffers, the scan-link (423),
+       input-port (1,592), SRAM-pin (321) and partition-pin (5) classes do
+       not follow the clock tree's depth. They add up to 2,341, above an aim
+       of half the count with no register-class buffer left. A cut of 100 ps
+       at SS is about 56 ps at FF, which lowers an input port's hold need by
+       about 3 ps, less than one hold buffer.
+     - medium
+     - The aim is set by class: the register class at most half of 1.0's
+       2,259, the input-port class below 1.0's, and no class above its 1.0
+       count. The input registers' leaves sit at the partitions' mean
+       arrival or up to 25 ps before it.
+     - ``make hold-classes`` on both revisions, before (clock_baseline_01)
+       and after the change.
+     - open
+   * - CR-2
+     - The integration notes give a core_clk latency of 474.0 ps (base) and
+       435.4 ps (narrowed) at SS as the reference of every port budget. The
+       new structure moves it by about 94 ps at SS and 53 ps at FF, so a chip
+       closed on release 1.0 sees ``out_data`` change about 53 ps before its
+       hold analysis expects.
+     - medium
+     - The insertion delay at SS, TT and FF of each revision is a changed
+       interface figure. It is stated in the integration notes and carried
+       by the hand-off timing models, and the release notes say that chip
+       timing must be run again.
+     - The hand-off timing models' clock tree paths compared with the
+       integration notes, in the release record.
+     - open
+   * - CR-3
+     - The top's flow repaired hold to 5 ps. Sign-off has read up to 3 ps
+       below the flow (top_full_03) and flat timing about 0.6 ps below the
+       partition's model, so an endpoint repaired to +5.0 ps can read about
+       +2 ps at sign-off and +1.4 ps flat with every check passing and the
+       +5 ps hold aim missed.
+     - low
+     - The flow's hold margin covers those gaps on top of the aim: 10 ps at
+       the top, and 8 ps in the partition (5 ps and its own gap of up to
+       3 ps). Release 1.0 measured about 15 buffers per 5 ps of margin.
+     - Sign-off hold and flat hold at FF in both modes, on both revisions.
+     - open
+   * - CR-4
+     - Balanced only within the 100 ps skew limit, with partitions at 382 to
+       392 ps, the west column at 340 ps and the east column at 430 ps, flat
+       skew is 90 ps and passes. The top's mean is then about 349 ps and the
+       east port registers sit 81 ps from it, over the sign-off's 50 ps bar
+       on registers of port paths. The east branch is long wire, so it
+       drifts late from SS to FF. The partition's model gives only its
+       minimum and maximum clock tree paths, and balancing to the maximum
+       gave 126.9 ps of flat skew in the first top run.
+     - medium
+     - The leaves are balanced to the partitions' mean register arrival,
+       which the partition's own run states beside its timing models, and
+       not to the models' clock tree paths. The port registers' leaves lie
+       within 25 ps of that mean at SS and at FF.
+     - The sign-off clocks check (port skew) on both tops, and the flat skew
+       check at SS and FF.
+     - open
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,
 ``reset_tim``, ``backpressure``, ``malformed``, ``one_user``, ``filter``,

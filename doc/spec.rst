@@ -720,8 +720,8 @@ active, while a beat is in flight in the partition and while a readout is
 active. The top's own registers use inferred clock gates. The gates stop the
 partitions' clocks when they have no work, so that the standard-cell idle
 power can stay within 15% of the full-load power. Because the gates sit at
-four roots, the top's tree is balanced against the partitions' insertion delay
-to keep the core_clk skew within 100 ps across the hierarchy.
+four roots, the top's leaves are balanced to the partitions' registers to keep
+the core_clk skew within 100 ps across the hierarchy (section 9.5).
 
 9.4 Modes and scan
 ------------------
@@ -760,6 +760,61 @@ tim_clk. ``scan_en`` is timed against core_clk, so its path to the chain 19
 flip-flops crosses into tim_clk and can be timed only because both clocks come
 from one source in shift mode (section 9.1). The scan shift simulation toggles
 both clock ports together at 10 ns and shifts every chain at once.
+
+9.5 Clock structure
+-------------------
+
+core_clk enters on the north edge at x = 61.26 µm and reaches the four
+partition clock gates through a trunk that a script builds before the tree
+builder runs. The trunk runs south through the west column to the channel
+between the partition rows, east to a centre tap midway between the two gate
+columns, and from there as an H to the gates. The gates of the west
+partitions stand at the east side of the west column, those of the east
+partitions in the channel between the partition columns, each at the height
+of its partition's clock pin. The trunk's nets are routed on M7 (north to
+south) and M6 (east to west) at double width and spacing, and the two nets
+from the H to the gates are routed to one length, so that the four branches
+from the centre tap match in length, layer and cells. The trunk's cells are
+listed in the following table.
+
+=====================  ==================  ====================================================
+Cell                   Master              Place
+=====================  ==================  ====================================================
+clock_trunk_port       BUFx16f, SLVT       beside the port
+clock_trunk_run        BUFx24, SLVT        west column, halfway to the row channel
+clock_trunk_foot       BUFx24, SLVT        west column, at the row channel
+clock_trunk_centre     BUFx24, SLVT        row channel, midway between the gate columns
+clock_trunk_west/east  BUFx24, SLVT        row channel, at each gate column, each driving two gates
+clock_trunk_tap        BUFx24, SLVT        beside the centre buffer, fed like it
+clock_east             BUFx24, SLVT        row channel, halfway to the east column
+partition gates        ICGx4, SLVT         beside each partition's clock pin
+=====================  ==================  ====================================================
+
+The top's registers hang from three leaf roots: the west column's from the
+foot of the west run, the channels' from the tap beside the centre, and the
+east column's from the end of a branch along the row channel (the east
+column's middle). The tree builder builds the trees below the leaf roots,
+gated branches included, and keeps the trunk, whose cells and nets are held.
+The clock gates that synthesis put in front of register groups are made SLVT,
+as the tree's buffers are. After the tree, a chain of small buffers is added
+ahead of each leaf root until the leaf's mean register arrival, late at SS and
+early at FF taken together, meets the partitions' mean register arrival. That
+mean is the arrival at the partition pins plus the mean arrival behind the
+pin that the partition's own routed run states beside its timing models, not
+the models' clock tree paths, which run past the mean. The placement's wire
+estimate puts the leaves later against the partitions than the routed
+layout does, by about 20 ps at SS and 10 ps at FF, so the leaves are aimed
+12 ps past the mean, and the west column, which holds the input port
+registers, 10 ps less. The SRAM clock pins stay off the tree, and each is hung on a buffer of its own one
+level ahead of its nearest register leaf, because every SRAM input needs about
+50 ps of hold.
+
+Each partition's tree is built from its clock pin with SLVT buffers, a
+BUFx24 at the root, and the nets between tree buffers on M4 and M5 at double
+width and spacing. The partition's insertion at SS stays within 190 ps and
+the spread of its model's clock tree paths within 20 ps. The measured
+figures of both levels and revisions are given in the release record of
+release 1.1.
 
 10 Memories
 ===========

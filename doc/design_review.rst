@@ -320,9 +320,12 @@ specification and Hornworm-TFO interface.
        +2 ps at sign-off and +1.4 ps flat with every check passing and the
        +5 ps hold aim missed.
      - low
-     - The flow's hold margin covers those gaps on top of the aim: 10 ps at
-       the top, and 8 ps in the partition (5 ps and its own gap of up to
-       3 ps). Release 1.0 measured about 15 buffers per 5 ps of margin.
+     - The flow's hold margin covers those gaps on top of the aim: 9 ps at
+       the top up to global routing, and 8 ps in the partition (5 ps and its
+       own gap of up to 3 ps). The top is repaired once more on extracted
+       wires after detailed routing, at 6 ps, which covers the model-to-flat
+       gap alone. Each ps of margin cost about 70 hold buffers at the top's
+       global routing (runs/clock_trials_01.rst).
      - Sign-off hold and flat hold at FF in both modes, on both revisions.
      - open
    * - CR-4

@@ -45,6 +45,13 @@ top_full_05    tfo_top   f439bb5 (6)  sign-off  +46.9 (5)  0         +2.3     0 
 part_full_09   tfo_part  f439bb5 (6)  release   +25.6      0         +6.1     0         0    4,350       52.0 %
 top_full_06    tfo_top   f439bb5 (6)  release   +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
 narrow_02      tfo_top   f439bb5 (6)  release   +42.2 (5)  0         +8.1     0         0    4,433       20.9 %
+clock_trial_1  tfo_top   f439bb5 (6)  GDS       +20.5 (7)  0         +2.7     0         0    not read    not read
+clock_trial_2  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
+clock_trial_3  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +10.0    0         0    not read    not read
+clock_trial_4  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.6     0         0    not read    not read
+clock_trial_5  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
+clock_trial_6  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
+clock_trial_7  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
 =============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -90,6 +97,10 @@ part_full_05 wrote (see runs/part_full_05.rst).
 (6) The frozen RTL of f439bb5 with the elaboration check on LANES of commit
 bf63440, which leaves both synthesized netlists byte-identical.
 
+(7) Trial of the designed core_clk structure (runs/clock_trials_01.rst):
+WNS and hold are the project's own flat timing of both levels in the
+functional mode, not the sign-off command's. Area was not read.
+
 top_hold_01 and top_hold_02 are trial layouts of the top with the repair by
 class (runs/top_hold_01.rst), checked for slack and slew only. part_full_07
 and top_full_04 are the final layouts of both levels, whose figures were
@@ -102,6 +113,10 @@ part_full_09, top_full_06 and narrow_02 are the whole runs, with the
 release bars, of one make signoff of both revisions from a clean clone of
 commit 6f766aa (runs/release_01.rst): release 1.0. Their figures equal those
 of part_full_08, top_full_05 and narrow_01.
+
+clock_trial_1 to clock_trial_7 are the trials of the designed core_clk
+structure of release 1.1 on the base top, with the partition of the trial
+record's section 1 (runs/clock_trials_01.rst).
 
 clock_baseline_01 measures the core_clk structure of the release 1.0
 layouts (part_full_09, top_full_06 and narrow_02) and makes no layout, so the

@@ -70,6 +70,12 @@ Trial  Change                                                 Top / part   Top /
 7      west column aimed 10 ps before the others              353.6/357.7  233.3/247.9  28.3     +9.4     2,390; 1,212; 688; 271; 219; 0
 =====  =====================================================  ===========  ===========  =======  =======  ===================================
 
+Read after the tree, before any routing (``make hold-classes
+HOLD_CLASSES_STAGE=4_1_cts``), trial 7's top held 1,421 hold buffers:
+652 of the register class, 442 of the input-port class, 160 scan links and
+167 SRAM pins. Global routing added 969 more and the repair on extracted
+wires a few, so half of the final register class comes after the tree.
+
 Every trial passed flat setup at SS (+15.0 to +20.5 ps) and the skew limit.
 The latest register at SS came at 364.1 to 378.3 ps, against 509.4 ps in
 release 1.0.

@@ -23,6 +23,17 @@ registers.
 
 ## Status
 
+**Release 1.1 in progress.** Main carries the designed core_clk structure of
+release 1.1 (specification, section 9.5): a shorter partition tree, a trunk
+built by script from the port to the four partition clock gates, and the
+top's leaves balanced to the partitions' registers, on both revisions. Its
+trials are recorded in [runs/clock_trials_01.rst](runs/clock_trials_01.rst)
+and release 1.0's clock figures in
+[runs/clock_baseline_01.rst](runs/clock_baseline_01.rst). No release run of
+main has ended yet, so the table below and the sign-off statement are those
+of release 1.0. Release 1.0 is rebuilt by `make signoff
+SIGNOFF_FLAGS=--release` from a clone of commit 6f766aa.
+
 **Release 1.0, commit 6f766aa.** Both revisions are signed off. One `make
 signoff` from a clean clone of commit 6f766aa with an empty build folder
 (runs/release_01.rst) rebuilt the partition, the base top and the narrowed

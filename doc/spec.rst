@@ -809,12 +809,12 @@ registers, 10 ps less. The SRAM clock pins stay off the tree, and each is hung o
 level ahead of its nearest register leaf, because every SRAM input needs about
 50 ps of hold.
 
-Each partition's tree is built from its clock pin with SLVT buffers, a
-BUFx24 at the root, and the nets between tree buffers on M4 and M5 at double
-width and spacing. The partition's insertion at SS stays within 190 ps and
-the spread of its model's clock tree paths within 20 ps. The measured
-figures of both levels and revisions are given in the release record of
-release 1.1.
+Each partition's tree is built from its clock pin with LVT buffers up to
+BUFx16f, a BUFx16f at the root, and the nets between tree buffers on M4 and
+M5 at double width and spacing. SLVT buffers up to BUFx24 gave about 20 ps
+less insertion, but their leaves drew more current than the partition's
+share of the static IR limit allows. The measured figures of both levels and
+revisions are given in the run records of release 1.1.
 
 10 Memories
 ===========

@@ -58,10 +58,13 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # the clock pins' slew is held under the typical corner's 60 ps at the slow
 # corner already. The repair waits for post_cts.tcl, where the port budgets
 # can refer to the built tree. LAYOUT_SDC names the constraints there.
+# The tree is LVT up to BUFx16f: a tree of SLVT buffers up to BUFx24 had
+# 20 ps less insertion but drew 0.67% of VSS drop at its leaves, over the
+# partition's 0.5% share (runs/clock_trials_01.rst, section 5).
 export LAYOUT_SDC
 export PRE_CTS_TCL                   = $(FLOW_DIR)/tfo_part/pre_cts.tcl
 export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 \
-                                       -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL"
+                                       -root_buf BUFx16f_ASAP7_75t_L -buf_list "BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/tfo_part/post_cts.tcl
 

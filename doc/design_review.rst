@@ -298,7 +298,11 @@ specification and Hornworm-TFO interface.
        arrival or up to 25 ps before it.
      - ``make hold-classes`` on both revisions, before (clock_baseline_01)
        and after the change.
-     - open
+     - open: on the candidate of commit 3565b84 (runs/signoff_02.rst) the
+       register class is 1,302 on the base top (aim 1,129) and 961 on the
+       narrowed top (aim 974), the input-port class 515 and 745, and the
+       narrowed top holds 222 buffers from a partition against none in
+       release 1.0 (runs/clock_trials_01.rst).
    * - CR-2
      - The integration notes give a core_clk latency of 474.0 ps (base) and
        435.4 ps (narrowed) at SS as the reference of every port budget. The
@@ -312,7 +316,8 @@ specification and Hornworm-TFO interface.
        timing must be run again.
      - The hand-off timing models' clock tree paths compared with the
        integration notes, in the release record.
-     - open
+     - open: the candidate's mean arrivals are stated in the integration
+       notes, section 3; no release has handed off its timing models yet.
    * - CR-3
      - The top's flow repaired hold to 5 ps. Sign-off has read up to 3 ps
        below the flow (top_full_03) and flat timing about 0.6 ps below the
@@ -327,7 +332,10 @@ specification and Hornworm-TFO interface.
        gap alone. Each ps of margin cost about 70 hold buffers at the top's
        global routing (runs/clock_trials_01.rst).
      - Sign-off hold and flat hold at FF in both modes, on both revisions.
-     - open
+     - closed on the candidate of commit 3565b84: sign-off hold at FF
+       +8.3 ps (partition), +6.4 ps (base top) and +8.4 ps (narrowed top),
+       flat hold at FF +9.2 ps and +8.9 ps in both modes
+       (runs/signoff_02.rst).
    * - CR-4
      - Balanced only within the 100 ps skew limit, with partitions at 382 to
        392 ps, the west column at 340 ps and the east column at 430 ps, flat
@@ -344,7 +352,12 @@ specification and Hornworm-TFO interface.
        within 25 ps of that mean at SS and at FF.
      - The sign-off clocks check (port skew) on both tops, and the flat skew
        check at SS and FF.
-     - open
+     - open: flat skew passes (57.0 and 47.4 ps at SS) and the sign-off
+       port skew passes the 50 ps bar (22.5 ps base, 30.2 ps narrowed), but
+       the narrowed top's port registers and the base top's east ones lie
+       up to 30.2 and 29.0 ps from the mean, over the 25 ps of the fix
+       (runs/signoff_02.rst).
+
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,
 ``reset_tim``, ``backpressure``, ``malformed``, ``one_user``, ``filter``,

@@ -86,6 +86,25 @@ both levels is 55.0 ps at SS and 35.2 ps at FF in the base revision and
 65.1 ps and 42.4 ps in the narrowed one, against the specification's 100 ps
 (release run release_01).
 
+Release 1.1 changes the core_clk latency, which is the reference of every
+port budget (section 4), so the chip's clock tree must be balanced to the new
+figures and chip timing run again with release 1.1's views once they are
+handed off. The mean register arrival of the release 1.1 candidate (commit
+3565b84, runs/signoff_02.rst) is given against release 1.0's in the
+following table, in ps, as the sign-off command reads it with the
+partitions' timing models. These figures are not yet those of a release.
+
+==========  ======================  ======================  ======================
+Revision    SS, 1.0 and 1.1         TT, 1.0 and 1.1         FF, 1.0 and 1.1
+==========  ======================  ======================  ======================
+Base        474.0, 365.3            344.8, 283.5            270.0, 240.2
+Narrowed    435.4, 377.4            313.4, 292.8            243.7, 248.1
+==========  ======================  ======================  ======================
+
+The hand-off timing models of release 1.1 are to be checked against these
+figures in its release record, with the register arrivals behind the clock
+pin that each hand-off folder now holds per corner.
+
 4 Port budgets
 ==============
 

@@ -1,5 +1,5 @@
-clock_trials_01: the designed core_clk structure, trials 1 to 7
-===============================================================
+clock_trials_01: the designed core_clk structure, trials 1 to 10
+================================================================
 
 Release 1.0 clocks the top's registers at about 465 ps and the partitions'
 at about 503 ps (SS, flat), through a tree that the tree builder balanced
@@ -8,8 +8,8 @@ structure of the specification, section 9.5: a partition tree rebuilt for a
 short insertion, a trunk built by script from the port to the four partition
 gates, three leaf roots under the trunk for the top's registers, and the
 leaves padded after the tree to the partitions' mean register arrival. This
-record gives the trials that led to the committed scripts (commit edf67dc)
-and the figures of each.
+record gives the trials that led to the committed scripts (commits edf67dc
+and 3565b84) and the figures of each.
 
 Every trial rebuilt the partition or the top to GDS from the scripts of
 that moment, in a build folder of its own, from the synthesized netlists of
@@ -132,32 +132,84 @@ Trial  Top / part   Top / part   Skew SS  Flat     Hold buffers: all, register, 
 7      370.3/357.5  241.9/247.6  48.7     +10.7    2,737; 1,326; 945; 407; 44; 12
 =====  ===========  ===========  =======  =======  ===================================
 
-4 Result
+4 Partition drop and the LVT tree
+---------------------------------
+
+The whole sign-off run of the partition built by trial 7's scripts from a
+clean clone of commit 9cc1c92 (runs/signoff_02.rst) failed one check, the
+static IR drop::
+
+    drop/VDD pass 0.41786 % (at most 0.5), 2.92 mV at clkbuf_0_core_clk (2.43, 56.43)
+    drop/VSS fail 0.66857 % (at most 0.5), 4.68 mV at _47387_ (35.964, 105.84)
+
+against 0.37% and 0.29% in release 1.0, where the worst points were leaf
+buffers of the tree in the same corner of the partition. The SLVT BUFx24
+and BUFx16f cells draw more current where the tree's levels meet. Three
+trees were laid out and checked by the sign-off command for power and IR
+only, each on the routed partition:
+
+=====  ========================================  ============  ============  ===========  =========================
+Trial  Tree cells                                VSS drop      VDD drop      Clock power  Insertion at SS (mean)
+=====  ========================================  ============  ============  ===========  =========================
+8a     SLVT up to BUFx16f, root BUFx16f          0.498 %       0.338 %       1.713 mW     about 180 ps (tree stage)
+8b     LVT up to BUFx16f, root BUFx16f           0.420 %       0.285 %       1.622 mW     197.6 ps (sign-off)
+8c     SLVT upper levels, LVT leaf buffers       not run       not run       not run      SRAM clocks at 301 ps
+=====  ========================================  ============  ============  ===========  =========================
+
+Trial 8a passes by 0.002 points and 8c left one SRAM clock pin 114 ps after
+the registers, so trial 8b's tree was taken (commit 3565b84). Its partition
+passed slack, clocks, corners, parasitics and electrical in a sign-off run
+with ``--only``: setup +24.5 ps at SS, hold +8.3 ps at FF, skew 9.0 ps,
+port skew 4.6 ps, and clock arrival 197.6, 148.6 and 121.3 ps at SS, TT and
+FF. Release 1.0's partition drew 1.594 mW of clock power. The partition's
+aim of at most 190 ps of insertion at SS is missed by 7.6 ps.
+
+Two tops were built on trial 8b's partition. Trial 9 made the top's leaf
+trees, pads and clock gates LVT too, and trial 10 kept trial 7's top. Their
+figures are given in the following table.
+
+=====  =====================  ===========  ===========  =======  =======  ===================================
+Trial  Top                    Top / part   Top / part   Skew SS  Flat     Hold buffers: all, register, input,
+                              mean SS      mean FF               hold     scan, SRAM, partition pin
+=====  =====================  ===========  ===========  =======  =======  ===================================
+9      LVT leaves and gates   371.6/375.6  231.9/247.7  39.7     +7.4     3,386; 1,312; 1,501; 347; 208; 18
+10     as trial 7             361.8/374.7  237.1/247.4  57.0     +9.2     2,291; 1,302; 515; 276; 198; 0
+=====  =====================  ===========  ===========  =======  =======  ===================================
+
+Trial 9's LVT leaves slowed from FF to SS more than the partitions' trees,
+which left the top 16 ps early at FF, and its input-port and partition-pin
+classes rose. Trial 10 is the committed structure: latest register 393.2 ps
+at SS, flat setup +13.1 ps, 2,291 hold buffers in all.
+
+5 Result
 --------
 
-Trial 7's scripts are those of commit edf67dc, which the release run builds
-again. Against release 1.0, the following table gives trial 7's figures of
-the base revision (release 1.0 from clock_baseline_01).
+Trial 10's scripts are those of commit 3565b84. Against release 1.0, the
+following table gives the figures of the base revision of trials 7 and 10
+(release 1.0 from clock_baseline_01).
 
-==========================================  ===============  ===============  ======================
-Figure                                      Release 1.0      Trial 7          Aim
-==========================================  ===============  ===============  ======================
-Latest register, flat, SS                   509.4 ps         364.2 ps         at least 100 ps lower
-Partition pins, spread at SS                2.9 ps (flat)    0.9 ps (tree     within 10 ps
-                                                             stage)
-Top hold buffers, register class            2,259            1,212            at most 1,129
-Top hold buffers, input port class          1,592            688              lower
-Scan link, SRAM pin, partition pin          423, 321, 5      271, 219, 0      not higher
-Flat hold at FF                             +1.7 ps          +9.4 ps          at least +5 ps
-Skew across the hierarchy, SS               55.0 ps          28.3 ps          within 100 ps
-==========================================  ===============  ===============  ======================
+==========================================  ===============  ===============  ===============  ======================
+Figure                                      Release 1.0      Trial 7          Trial 10         Aim
+==========================================  ===============  ===============  ===============  ======================
+Latest register, flat, SS                   509.4 ps         364.2 ps         393.2 ps         at least 100 ps lower
+Partition insertion, mean at SS             258.4 ps         179.4 ps         197.6 ps         at most 190 ps
+Top hold buffers, register class            2,259            1,212            1,302            at most 1,129
+Top hold buffers, input port class          1,592            688              515              lower
+Scan link, SRAM pin, partition pin          423, 321, 5      271, 219, 0      276, 198, 0      not higher
+Flat hold at FF                             +1.7 ps          +9.4 ps          +9.2 ps          at least +5 ps
+Skew across the hierarchy, SS               55.0 ps          28.3 ps          57.0 ps          within 100 ps
+Partition IR drop, VSS                      0.29 %           0.67 % (fails)   0.42 %           at most 0.5 %
+Partition clock power                       1.594 mW         1.784 mW         1.622 mW         lower
+==========================================  ===============  ===============  ===============  ======================
 
 The register class stays above half of release 1.0's in every trial. Its
 buffers guard short paths inside one leaf, mostly the west column's, whose
 registers spread over about 26 ps at SS with derated clock paths below the
 leaf root, and each ps of hold margin costs about 70 buffers there. The
 trials lowered it through the clock structure, the SLVT gates, the lack of
-skew on purpose and the margin, which together took it from 2,259 to 1,212;
-the next step would need shallower leaves in the west column, which this
-release does not attempt. The narrowed revision's class from a partition
-(12 buffers) stands above release 1.0's zero.
+skew on purpose and the margin, which together took it from 2,259 to 1,212
+and 1,302; the next step would need shallower leaves in the west column,
+which these trials do not attempt. The partition's insertion aim is missed
+by 7.6 ps with the LVT tree, which the IR limit asks for, and its clock
+power stays 1.8% above release 1.0's. The top's clock power is given in
+runs/signoff_02.rst.

@@ -5,53 +5,53 @@ tfo_part,bench_latency_cycles,17
 tfo_part,bench_load_end_ns,19961
 tfo_part,bench_load_start_ns,11898
 tfo_part,bench_sustained_re_per_cycle,8
-tfo_part,cell_area_um2,4349.83
+tfo_part,cell_area_um2,4343.97
 tfo_part,core_area_um2,13725
 tfo_part,die_area_um2,14236.6
 tfo_part,excepted_endpoints,0
 tfo_part,exceptions,1
-tfo_part,hold_slack_ns,0.006081
+tfo_part,hold_slack_ns,0.0083
 tfo_part,period_ns,1
-tfo_part,power_mw,32.0548
-tfo_part,setup_slack_ns,0.025558
+tfo_part,power_mw,32.0496
+tfo_part,setup_slack_ns,0.024481
 tfo_part,synth_cells,29226
 tfo_part,timed_endpoints,17700
-tfo_part,wire_length_um,200699
+tfo_part,wire_length_um,197041
 tfo_top,bench_idle_end_ns,33003
 tfo_top,bench_idle_start_ns,30003
 tfo_top,bench_latency_cycles,17
 tfo_top,bench_load_end_ns,19961
 tfo_top,bench_load_start_ns,11898
 tfo_top,bench_sustained_re_per_cycle,8
-tfo_top,cell_area_um2,4498.19
+tfo_top,cell_area_um2,4341.91
 tfo_top,core_area_um2,90710.9
 tfo_top,die_area_um2,93405.3
 tfo_top,excepted_endpoints,24
 tfo_top,exceptions,10
-tfo_top,hold_slack_ns,0.002283
+tfo_top,hold_slack_ns,0.006449
 tfo_top,max_delays_ns,1
 tfo_top,period_ns,1
-tfo_top,power_mw,162.182
-tfo_top,setup_slack_ns,0.046881
+tfo_top,power_mw,34.5668
+tfo_top,setup_slack_ns,0.080279
 tfo_top,synth_cells,21164
 tfo_top,timed_endpoints,34557
-tfo_top,wire_length_um,383819
+tfo_top,wire_length_um,378798
 tfo_top_narrow,bench_idle_end_ns,33003
 tfo_top_narrow,bench_idle_start_ns,30003
 tfo_top_narrow,bench_latency_cycles,17
 tfo_top_narrow,bench_load_end_ns,19961
 tfo_top_narrow,bench_load_start_ns,11898
 tfo_top_narrow,bench_sustained_re_per_cycle,8
-tfo_top_narrow,cell_area_um2,4432.83
+tfo_top_narrow,cell_area_um2,4315.62
 tfo_top_narrow,core_area_um2,83371.9
 tfo_top_narrow,die_area_um2,85932.9
 tfo_top_narrow,excepted_endpoints,24
 tfo_top_narrow,exceptions,10
-tfo_top_narrow,hold_slack_ns,0.008144
+tfo_top_narrow,hold_slack_ns,0.00843
 tfo_top_narrow,max_delays_ns,1
 tfo_top_narrow,period_ns,1
-tfo_top_narrow,power_mw,160.847
-tfo_top_narrow,setup_slack_ns,0.042242
+tfo_top_narrow,power_mw,33.5225
+tfo_top_narrow,setup_slack_ns,0.079541
 tfo_top_narrow,synth_cells,21164
 tfo_top_narrow,timed_endpoints,34557
-tfo_top_narrow,wire_length_um,307115
+tfo_top_narrow,wire_length_um,302090

@@ -52,6 +52,11 @@ clock_trial_4  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.6     0 
 clock_trial_5  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
 clock_trial_6  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
 clock_trial_7  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
+part_full_10   tfo_part  f439bb5 (6)  sign-off  +20.9      0         +12.8    0         0    4,353       52.0 %
+top_full_07    tfo_top   f439bb5 (6)  sign-off  +44.5 (5)  0         +8.7     0         0    4,372       not read
+part_full_11   tfo_part  f439bb5 (6)  sign-off  +24.5      0         +8.3     0         0    4,344       51.9 %
+top_full_08    tfo_top   f439bb5 (6)  recorded  +80.3 (5)  0         +6.4     0         not  4,342       not read
+narrow_03      tfo_top   f439bb5 (6)  recorded  +79.5 (5)  0         +8.4     0         not  4,316       not read
 =============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -117,6 +122,16 @@ of part_full_08, top_full_05 and narrow_01.
 clock_trial_1 to clock_trial_7 are the trials of the designed core_clk
 structure of release 1.1 on the base top, with the partition of the trial
 record's section 1 (runs/clock_trials_01.rst).
+
+part_full_10 and top_full_07 are the whole runs with ``--record`` of the
+release 1.1 candidate of commit 9cc1c92, built from a clean clone: the
+partition failed its IR check (0.669% on VSS) and the top its levels check,
+which reads the partition's report; DRC and LVS of the top passed. The
+narrowed top of that commit had no whole run. part_full_11 is the
+partition's whole run with ``--record`` of commit 3565b84, which ended in
+SIGNOFF PASS, and top_full_08 and narrow_03 its tops, each checked and
+recorded in the checks whose figures runs/signoff.csv holds, not in whole
+runs (runs/signoff_02.rst).
 
 clock_baseline_01 measures the core_clk structure of the release 1.0
 layouts (part_full_09, top_full_06 and narrow_02) and makes no layout, so the

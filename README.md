@@ -11,30 +11,64 @@ hardened partitions and 15 SRAM macros. The specification is
 [doc/spec.rst](doc/spec.rst) and the port-level behaviour is in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top level, run top_full_05](runs/layout_tfo_top_routed.png)
+![Routed top level, run top_full_08](runs/layout_tfo_top_routed.png)
 
 The picture shows the routed top level of the base revision without its
-supply straps, drawn from run top_full_05 (commit 94e46a1); drawn again from
-the release run top_full_06 (commit 6f766aa), it is the same pixel for
-pixel. It shows the west column with the top's logic and three SRAMs, the
-four partitions, the channels with the repeater registers, the free east
-strip that the narrowed revision cedes and the east column of output
-registers.
+supply straps and the layers above M4, drawn from run top_full_08 (commit
+3565b84, the release 1.1 candidate). It shows the west column with the top's
+logic and three SRAMs, the four partitions, the channels with the repeater
+registers, the free east strip that the narrowed revision cedes and the east
+column of output registers. The core_clk trunk runs on M6 and M7 and is not
+drawn.
 
 ## Status
 
-**Release 1.1 in progress.** Main carries the designed core_clk structure of
-release 1.1 (specification, section 9.5): a shorter partition tree, a trunk
-built by script from the port to the four partition clock gates, and the
-top's leaves balanced to the partitions' registers, on both revisions. Its
-trials are recorded in [runs/clock_trials_01.rst](runs/clock_trials_01.rst)
-and release 1.0's clock figures in
-[runs/clock_baseline_01.rst](runs/clock_baseline_01.rst). No release run of
-main has ended yet, so the table below and the sign-off statement are those
-of release 1.0. Release 1.0 is rebuilt by `make signoff
-SIGNOFF_FLAGS=--release` from a clone of commit 6f766aa.
+**Release 1.1 in progress, candidate commit 3565b84.** Main carries the
+designed core_clk structure of release 1.1 (specification, section 9.5): a
+partition tree of LVT buffers with double-width upper nets, a trunk built by
+script from the port to the four partition clock gates, and the top's leaves
+balanced to the partitions' registers, on both revisions. Built from a clean
+clone of that commit (runs/signoff_02.rst), the partition ends in SIGNOFF
+PASS, both tops pass every check whose figures are recorded, and all 41
+own-check and build items of both revisions pass. No release run of it has
+been made, and the whole runs of its tops have not run, so the release bars,
+DRC and LVS of this commit's tops stand open (they passed on commit 9cc1c92,
+whose tops are the same). The trials are in
+[runs/clock_trials_01.rst](runs/clock_trials_01.rst) and release 1.0's clock
+figures in [runs/clock_baseline_01.rst](runs/clock_baseline_01.rst).
 
-**Release 1.0, commit 6f766aa.** Both revisions are signed off. One `make
+The following table gives release 1.1's aims against the candidate's
+figures and release 1.0's (base / narrowed), from clock_baseline_01 and
+runs/signoff_02.rst.
+
+| Figure | Aim | Release 1.0 | Candidate 3565b84 |
+|---|---|---|---|
+| Latest register, flat, SS | at least 100 ps lower | 509.4 / 484.0 ps | 393.2 / 400.7 ps (missed on the narrowed top, by 16.7 ps) |
+| Partition clock pins, spread, SS and FF | within 10 ps | 2.9 / 6.5 ps at SS | 1.0 and 1.1 / 0.5 and 0.6 ps |
+| Partition insertion at SS, mean | at most 190 ps | 258.4 ps | 197.6 ps (missed: the LVT tree that IR asks for) |
+| Top hold buffers, register class | at most half | 2,259 / 1,948 | 1,302 / 961 (missed on the base, by 173) |
+| Top hold buffers, input port | lower | 1,592 / 1,257 | 515 / 745 |
+| Scan link, SRAM pin, partition pin | not higher | 423, 321, 5 / 474, 347, 40 | 276, 198, 0 / 308, 53, 0 |
+| From a partition | not higher | 0 / 0 | 0 / 222 (missed on the narrowed top) |
+| Hold at FF, partition, top, flat | at least +5 ps | +6.1, +2.3, +1.7 / +8.1, +3.3 ps | +8.3, +6.4, +9.2 / +8.4, +8.9 ps |
+| Port registers against the mean, SS and FF | within 25 ps | sign-off bar 50 ps | -29.0 to +13.5 / -17.0 to +25.5 ps flat; sign-off 22.5 / 30.2 ps (missed) |
+| core_clk skew, SS | within 100 ps | 55.0 / 65.1 ps | 57.0 / 47.4 ps |
+| Standard-cell power at full load, clock network | lower | 59.9 mW, 9.60 mW / 58.6 mW, 9.29 mW | 60.5 mW, 10.69 mW / 59.5 mW, 10.29 mW (missed) |
+
+Open for release 1.1: the release run itself (one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, which compares its figures with
+the committed record) and `make handoff`; the missed aims above, of which
+the base top's register class (tried through seven top layouts) and the
+partition's insertion (bound by its IR share) have had more than three
+attempts, and the narrowed top's latest register, its class from a
+partition, the port registers' 25 ps and the clock power have had fewer;
+and the integration notes' new core_clk latency, which chip timing needs
+once release 1.1 is handed off. Release 1.0's hand-off stays the one to use
+until then.
+
+**Release 1.0, commit 6f766aa.** Both revisions are signed off at release
+1.0, which is rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clone
+of commit 6f766aa. One `make
 signoff` from a clean clone of commit 6f766aa with an empty build folder
 (runs/release_01.rst) rebuilt the partition, the base top and the narrowed
 top to GDS and ended with SIGNOFF PASS on `tfo_part` (part_full_09),
@@ -90,7 +124,7 @@ class (crosstalk buffering off, hold buffers by endpoint class) is
 first layout is [runs/narrow_01.rst](runs/narrow_01.rst). The narrowed
 revision is drawn in
 [runs/layout_tfo_top_narrow_routed.png](runs/layout_tfo_top_narrow_routed.png)
-(run narrow_01, commit 1290b0e).
+(run narrow_03, commit 3565b84).
 
 ## Running
 

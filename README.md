@@ -159,7 +159,10 @@ them again. Items of the top carry the name of its revision (`-base`,
 `-narrow`). With `make -j2 signoff` the partition's whole run overlaps the
 top's layout, and the own checks overlap the top's whole run, but two whole
 runs never overlap. `SIGNOFF_FLAGS=--record` records the whole runs, and
-`SIGNOFF_FLAGS=--release` makes them release runs. Both revisions run by
+`SIGNOFF_FLAGS=--release` makes them release runs, which compare their
+figures with `runs/signoff.csv`. The sign-off command refuses the two
+together, so after a change that moves the figures the record is written
+and committed first, and the release run follows from a clean clone. Both revisions run by
 default; `SIGNOFF_REVISIONS=base` runs the base alone.
 
 Each item is also a target of its own, listed by `make help`, which checks

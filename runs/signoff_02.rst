@@ -71,7 +71,10 @@ with the levels check failing: the partition's run had been started with
 the build folder named by its absolute path, so its report lists no GDS
 among its inputs and no top can match it. The partition's whole run was
 therefore made again through ``make`` with the build folder named as
-``build``, and the tops' power and levels checks after it. Every own-check and build item of both revisions passed (41 of 41),
+``build``, again ending in SIGNOFF PASS with the same figures, and the
+tops' power and levels checks after it, both passing, with 162.77 mW
+(base) and 161.72 mW (narrowed) at full load, each partition counted with
+the 32.05 mW of its own run. runs/signoff.csv holds these figures. Every own-check and build item of both revisions passed (41 of 41),
 among them flat hold at FF of +9.2 ps (base) and +8.9 ps (narrowed), skew
 of 57.0 and 47.4 ps at SS, and idle power of 7.37% and 7.23% of full load.
 

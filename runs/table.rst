@@ -14,50 +14,56 @@ and both corners on extracted parasitics, the global router's overflow and
 the count of DRC markers. Utilization is standard-cell area, taps included,
 over the rows, which the floorplan cuts around macros and their halos.
 
-=============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
-Run            Level     RTL          Stage     WNS (ps)   TNS (ps)  Hold     Overflow  DRC  Area (um2)  Utilization
-=============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
-place_part_01  tfo_part  cdc68d3 (1)  placed    +25.0      0         not run  not run   not  4,420       38.8 %
-place_part_02  tfo_part  cdc68d3 (1)  placed    +11.1      0         not run  not run   not  4,397       48.6 %
-place_top_01   tfo_top   cdc68d3 (1)  placed    -35.4      -35.4     not run  not run   not  4,241       22.7 %
-place_top_02   tfo_top   cdc68d3 (1)  placed    +26.8      0         not run  not run   not  4,261       21.4 %
-place_top_03   tfo_top   618e271 (2)  placed    -95.7      -558.7    not run  not run   not  4,262       21.4 %
-place_top_04   tfo_top   618e271 (2)  placed    +78.4      0         not run  not run   not  4,248       21.4 %
-place_part_03  tfo_part  9aa3f0a      placed    +31.9      0         not run  not run   not  4,363       48.3 %
-place_top_05   tfo_top   9aa3f0a      placed    +67.8      0         not run  not run   not  4,255       21.5 %
-part_full_01   tfo_part  a5b9dba      GDS       +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
-part_full_02   tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
-part_full_03   tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
-part_trial_02  tfo_part  a5b9dba (4)  sign-off  +24.2      0         +10.0    0         0    4,485       52.6 %
-top_full_01    tfo_top   9aa3f0a      GDS       +71.1 (5)  0         +5.9     0         0    5,495       27.8 %
-part_full_04   tfo_part  f439bb5      sign-off  +27.7      0         +10.4    0         0    4,472       52.6 %
-top_full_02    tfo_top   f439bb5      sign-off  +58.0 (5)  0         +7.6     0         0    5,360       24.4 %
-part_full_05   tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
-top_full_03    tfo_top   f439bb5      sign-off  +81.1 (5)  0         +7.0     0         0    5,391       24.5 %
-part_full_06   tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
-top_hold_01    tfo_top   f439bb5 (6)  slack     +50.1 (5)  0         +9.1     0         not  not run     not run
-top_hold_02    tfo_top   f439bb5 (6)  slack     +47.9 (5)  0         +8.3     0         not  not run     not run
-part_full_07   tfo_part  f439bb5 (6)  recorded  +25.6      0         +6.1     0         not  4,350       52.0 %
-top_full_04    tfo_top   f439bb5 (6)  recorded  +46.9 (5)  0         +2.3     0         not  4,498       21.5 %
-narrow_01      tfo_top   f439bb5 (6)  slack     +42.2 (5)  0         +8.1     0         not  4,433       20.9 %
-part_full_08   tfo_part  f439bb5 (6)  sign-off  +25.6      0         +6.1     0         0    4,350       52.0 %
-top_full_05    tfo_top   f439bb5 (6)  sign-off  +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
-part_full_09   tfo_part  f439bb5 (6)  release   +25.6      0         +6.1     0         0    4,350       52.0 %
-top_full_06    tfo_top   f439bb5 (6)  release   +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
-narrow_02      tfo_top   f439bb5 (6)  release   +42.2 (5)  0         +8.1     0         0    4,433       20.9 %
-clock_trial_1  tfo_top   f439bb5 (6)  GDS       +20.5 (7)  0         +2.7     0         0    not read    not read
-clock_trial_2  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
-clock_trial_3  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +10.0    0         0    not read    not read
-clock_trial_4  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.6     0         0    not read    not read
-clock_trial_5  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
-clock_trial_6  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
-clock_trial_7  tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
-part_full_10   tfo_part  f439bb5 (6)  sign-off  +20.9      0         +12.8    0         0    4,353       52.0 %
-top_full_07    tfo_top   f439bb5 (6)  sign-off  +44.5 (5)  0         +8.7     0         0    4,372       not read
-part_full_11   tfo_part  f439bb5 (6)  sign-off  +24.5      0         +8.3     0         0    4,344       51.9 %
-top_full_08    tfo_top   f439bb5 (6)  recorded  +80.3 (5)  0         +6.4     0         not  4,342       not read
-narrow_03      tfo_top   f439bb5 (6)  recorded  +79.5 (5)  0         +8.4     0         not  4,316       not read
-=============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+Run             Level     RTL          Stage     WNS (ps)   TNS (ps)  Hold     Overflow  DRC  Area (um2)  Utilization
+==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+place_part_01   tfo_part  cdc68d3 (1)  placed    +25.0      0         not run  not run   not  4,420       38.8 %
+place_part_02   tfo_part  cdc68d3 (1)  placed    +11.1      0         not run  not run   not  4,397       48.6 %
+place_top_01    tfo_top   cdc68d3 (1)  placed    -35.4      -35.4     not run  not run   not  4,241       22.7 %
+place_top_02    tfo_top   cdc68d3 (1)  placed    +26.8      0         not run  not run   not  4,261       21.4 %
+place_top_03    tfo_top   618e271 (2)  placed    -95.7      -558.7    not run  not run   not  4,262       21.4 %
+place_top_04    tfo_top   618e271 (2)  placed    +78.4      0         not run  not run   not  4,248       21.4 %
+place_part_03   tfo_part  9aa3f0a      placed    +31.9      0         not run  not run   not  4,363       48.3 %
+place_top_05    tfo_top   9aa3f0a      placed    +67.8      0         not run  not run   not  4,255       21.5 %
+part_full_01    tfo_part  a5b9dba      GDS       +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_full_02    tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_full_03    tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_trial_02   tfo_part  a5b9dba (4)  sign-off  +24.2      0         +10.0    0         0    4,485       52.6 %
+top_full_01     tfo_top   9aa3f0a      GDS       +71.1 (5)  0         +5.9     0         0    5,495       27.8 %
+part_full_04    tfo_part  f439bb5      sign-off  +27.7      0         +10.4    0         0    4,472       52.6 %
+top_full_02     tfo_top   f439bb5      sign-off  +58.0 (5)  0         +7.6     0         0    5,360       24.4 %
+part_full_05    tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
+top_full_03     tfo_top   f439bb5      sign-off  +81.1 (5)  0         +7.0     0         0    5,391       24.5 %
+part_full_06    tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
+top_hold_01     tfo_top   f439bb5 (6)  slack     +50.1 (5)  0         +9.1     0         not  not run     not run
+top_hold_02     tfo_top   f439bb5 (6)  slack     +47.9 (5)  0         +8.3     0         not  not run     not run
+part_full_07    tfo_part  f439bb5 (6)  recorded  +25.6      0         +6.1     0         not  4,350       52.0 %
+top_full_04     tfo_top   f439bb5 (6)  recorded  +46.9 (5)  0         +2.3     0         not  4,498       21.5 %
+narrow_01       tfo_top   f439bb5 (6)  slack     +42.2 (5)  0         +8.1     0         not  4,433       20.9 %
+part_full_08    tfo_part  f439bb5 (6)  sign-off  +25.6      0         +6.1     0         0    4,350       52.0 %
+top_full_05     tfo_top   f439bb5 (6)  sign-off  +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
+part_full_09    tfo_part  f439bb5 (6)  release   +25.6      0         +6.1     0         0    4,350       52.0 %
+top_full_06     tfo_top   f439bb5 (6)  release   +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
+narrow_02       tfo_top   f439bb5 (6)  release   +42.2 (5)  0         +8.1     0         0    4,433       20.9 %
+clock_trial_1   tfo_top   f439bb5 (6)  GDS       +20.5 (7)  0         +2.7     0         0    not read    not read
+clock_trial_2   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
+clock_trial_3   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +10.0    0         0    not read    not read
+clock_trial_4   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.6     0         0    not read    not read
+clock_trial_5   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
+clock_trial_6   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
+clock_trial_7   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
+part_full_10    tfo_part  f439bb5 (6)  sign-off  +20.9      0         +12.8    0         0    4,353       52.0 %
+top_full_07     tfo_top   f439bb5 (6)  sign-off  +44.5 (5)  0         +8.7     0         0    4,372       not read
+part_full_11    tfo_part  f439bb5 (6)  sign-off  +24.5      0         +8.3     0         0    4,344       51.9 %
+top_full_08     tfo_top   f439bb5 (6)  recorded  +80.3 (5)  0         +6.4     0         not  4,342       not read
+narrow_03       tfo_top   f439bb5 (6)  recorded  +79.5 (5)  0         +8.4     0         not  4,316       not read
+clock_trial_11  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +9.0     not read  not  not read    not read
+clock_trial_12  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_13  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_14  tfo_top   f439bb5 (6)  tree      not run    not run   not run  not run   not  not read    not read
+clock_trial_15  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_16  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
 618e271, with RTL changes not yet committed. The partition's is that of the
@@ -102,7 +108,8 @@ part_full_05 wrote (see runs/part_full_05.rst).
 (6) The frozen RTL of f439bb5 with the elaboration check on LANES of commit
 bf63440, which leaves both synthesized netlists byte-identical.
 
-(7) Trial of the designed core_clk structure (runs/clock_trials_01.rst):
+(7) Trial of the designed core_clk structure (runs/clock_trials_01.rst and
+runs/clock_trials_02.rst):
 WNS and hold are the project's own flat timing of both levels in the
 functional mode, not the sign-off command's. Area was not read.
 
@@ -132,6 +139,12 @@ partition's whole run with ``--record`` of commit 3565b84, which ended in
 SIGNOFF PASS, and top_full_08 and narrow_03 its tops, each checked and
 recorded in the checks whose figures runs/signoff.csv holds, not in whole
 runs (runs/signoff_02.rst).
+
+clock_trial_11 to clock_trial_16 are trials of the top's tree on the
+partition of part_full_11, each with its narrowed top, made from patches
+against commit f0dc248 while release 1.1 ran (runs/clock_trials_02.rst).
+None of them is in release 1.1. clock_trial_14 was stopped after the tree
+stage.
 
 clock_baseline_01 measures the core_clk structure of the release 1.0
 layouts (part_full_09, top_full_06 and narrow_02) and makes no layout, so the

@@ -63,6 +63,7 @@ clock_trial_13  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    n
 clock_trial_14  tfo_top   f439bb5 (6)  tree      not run    not run   not run  not run   not  not read    not read
 clock_trial_15  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
 clock_trial_16  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_17  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
 ==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -140,7 +141,7 @@ SIGNOFF PASS, and top_full_08 and narrow_03 its tops, each checked and
 recorded in the checks whose figures runs/signoff.csv holds, not in whole
 runs (runs/signoff_02.rst).
 
-clock_trial_11 to clock_trial_16 are trials of the top's tree on the
+clock_trial_11 to clock_trial_17 are trials of the top's tree on the
 partition of part_full_11, each with its narrowed top, made from patches
 against commit f0dc248 while release 1.1 ran (runs/clock_trials_02.rst).
 None of them is in release 1.1. clock_trial_14 was stopped after the tree

@@ -202,6 +202,15 @@ cells from -42.0 to +104.2 ps of their aim and the report registers 29 to
   The narrowed top did not move, since its leaves kept their pad counts:
   the pads come in steps of 11.3 ps.
 
+Trial 16 was laid out again from its patch after trial 17, and its flat
+hold and skew read the same as in the table. The sign-off command's slack
+and clocks checks then ran on both of its tops (``--only slack,clocks``)
+and passed: setup +58.4 ps (base) and +88.0 ps (narrowed), hold +11.8 and
++10.6 ps, the functional mode's port skew 15.3, 20.7 and 25.1 ps (base) and
+17.0, 18.3 and 18.8 ps (narrowed) at SS, TT and FF against the 50 ps bar,
+and a mean core_clk arrival of 367.2 and 375.2 ps at SS. No other sign-off
+check ran on it.
+
 Trial 16 is the starting point for the next release of the tree; release
 1.1 is the candidate's design, whose misses the release record lists with
 these trials as their further attempts.

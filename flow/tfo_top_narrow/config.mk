@@ -16,9 +16,11 @@ export SCAN_REPORT                   =
 
 # ---- repair ----
 # The logic is frozen at the base's: repairs may size and buffer, but swap
-# no pins and rebuild no cones of logic. The base's repair after placement
-# reads this too.
+# no pins and rebuild no cones of logic. The stock flow's own SKIP_PIN_SWAP
+# reaches only its repairs after the tree and at global routing; the base's
+# repair after placement and the repair on extracted wires read KEEP_LOGIC.
 export SKIP_PIN_SWAP                 = 1
+export KEEP_LOGIC                    = 1
 
 # ---- clock tree ----
 # The base's hooks build the trunk and leaves again for the narrowed

@@ -22,6 +22,13 @@ export SCAN_REPORT                   =
 export SKIP_PIN_SWAP                 = 1
 export KEEP_LOGIC                    = 1
 
+# With the logic kept, a net of the scan enable tree, driven by a BUFx2 over
+# about 135 um, read 328.9 ps of slew at SS against the sign-off's 320 ps
+# (runs/release_02.rst). The design repairs overfix slew and capacitance by
+# 10 %, as the partition's do.
+export SLEW_MARGIN                   = 10
+export CAP_MARGIN                    = 10
+
 # ---- clock tree ----
 # The base's hooks build the trunk and leaves again for the narrowed
 # outline. The chains keep the base's order, so that both revisions shift

@@ -42,16 +42,16 @@ tfo_top_narrow,bench_latency_cycles,17
 tfo_top_narrow,bench_load_end_ns,19961
 tfo_top_narrow,bench_load_start_ns,11898
 tfo_top_narrow,bench_sustained_re_per_cycle,8
-tfo_top_narrow,cell_area_um2,4399.44
+tfo_top_narrow,cell_area_um2,4310.72
 tfo_top_narrow,core_area_um2,83371.9
 tfo_top_narrow,die_area_um2,85932.9
 tfo_top_narrow,excepted_endpoints,24
 tfo_top_narrow,exceptions,10
-tfo_top_narrow,hold_slack_ns,0.00474
+tfo_top_narrow,hold_slack_ns,0.008206
 tfo_top_narrow,max_delays_ns,1
 tfo_top_narrow,period_ns,1
-tfo_top_narrow,power_mw,162.227
-tfo_top_narrow,setup_slack_ns,0.039471
+tfo_top_narrow,power_mw,161.734
+tfo_top_narrow,setup_slack_ns,0.049861
 tfo_top_narrow,synth_cells,21164
 tfo_top_narrow,timed_endpoints,34557
-tfo_top_narrow,wire_length_um,304191
+tfo_top_narrow,wire_length_um,303081

@@ -298,11 +298,17 @@ specification and Hornworm-TFO interface.
        arrival or up to 25 ps before it.
      - ``make hold-classes`` on both revisions, before (clock_baseline_01)
        and after the change.
-     - open: on the candidate of commit 3565b84 (runs/signoff_02.rst) the
-       register class is 1,302 on the base top (aim 1,129) and 961 on the
-       narrowed top (aim 974), the input-port class 515 and 745, and the
-       narrowed top holds 222 buffers from a partition against none in
-       release 1.0 (runs/clock_trials_01.rst).
+     - open, with the aim missed after the attempts of
+       runs/clock_trials_01.rst and runs/clock_trials_02.rst: in release 1.1
+       (run release_02) the register class is 1,302 on the base top (aim
+       1,129) and 1,115 on the narrowed top (aim 974), the input-port class
+       515 and 482, and the narrowed top holds 166 buffers from a partition
+       against none in release 1.0. The narrowed top's figures are those of
+       its layout made again after the fixes of its repairs (narrow_07);
+       before them, with logic rebuilt, it held 961 of the register
+       class. Trial 16 met the base top's register class (1,072)
+       but raised the partition-pin class to 8 and the class from a
+       partition to 70.
    * - CR-2
      - The integration notes give a core_clk latency of 474.0 ps (base) and
        435.4 ps (narrowed) at SS as the reference of every port budget. The
@@ -316,8 +322,14 @@ specification and Hornworm-TFO interface.
        timing must be run again.
      - The hand-off timing models' clock tree paths compared with the
        integration notes, in the release record.
-     - open: the candidate's mean arrivals are stated in the integration
-       notes, section 3; no release has handed off its timing models yet.
+     - closed in release 1.1 (run release_02): the integration notes,
+       section 3, state the mean core_clk arrival of both revisions at SS,
+       TT and FF (365.3, 283.5 and 240.2 ps base; 368.7, 289.1 and
+       247.3 ps narrowed); the core_clk clock tree paths of the hand-off
+       timing models and the register means that each hand-off folder
+       holds enclose them at every corner; the README and the integration
+       notes say that chip timing must be run again with release 1.1's
+       views.
    * - CR-3
      - The top's flow repaired hold to 5 ps. Sign-off has read up to 3 ps
        below the flow (top_full_03) and flat timing about 0.6 ps below the
@@ -332,10 +344,11 @@ specification and Hornworm-TFO interface.
        gap alone. Each ps of margin cost about 70 hold buffers at the top's
        global routing (runs/clock_trials_01.rst).
      - Sign-off hold and flat hold at FF in both modes, on both revisions.
-     - closed on the candidate of commit 3565b84: sign-off hold at FF
-       +8.3 ps (partition), +6.4 ps (base top) and +8.4 ps (narrowed top),
-       flat hold at FF +9.2 ps and +8.9 ps in both modes
-       (runs/signoff_02.rst).
+     - closed in release 1.1 (run release_02): sign-off hold at FF
+       +8.3 ps (partition), +6.4 ps (base top) and +8.2 ps (narrowed top,
+       narrow_07), flat hold at FF +9.2 ps and +8.6 ps in both modes. The
+       narrowed top's first layout after the fix of its placement repair
+       (narrow_05) read +4.7 and +3.3 ps and was not kept.
    * - CR-4
      - Balanced only within the 100 ps skew limit, with partitions at 382 to
        392 ps, the west column at 340 ps and the east column at 430 ps, flat
@@ -352,11 +365,13 @@ specification and Hornworm-TFO interface.
        within 25 ps of that mean at SS and at FF.
      - The sign-off clocks check (port skew) on both tops, and the flat skew
        check at SS and FF.
-     - open: flat skew passes (57.0 and 47.4 ps at SS) and the sign-off
-       port skew passes the 50 ps bar (22.5 ps base, 30.2 ps narrowed), but
-       the narrowed top's port registers and the base top's east ones lie
-       up to 30.2 and 29.0 ps from the mean, over the 25 ps of the fix
-       (runs/signoff_02.rst).
+     - open, with the aim missed after the attempts of
+       runs/clock_trials_02.rst: in release 1.1 (run release_02) flat skew
+       passes (57.0 and 47.4 ps at SS) and the sign-off port skew passes
+       the 50 ps bar, and the narrowed top's port registers lie within
+       -17.3 to +21.6 ps of the mean, but the base top's east output
+       registers lie up to 29.0 ps before it at SS, over the 25 ps of the
+       fix. Trial 16 held them within 17.7 ps on both tops.
 
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,

@@ -80,30 +80,46 @@ clocks, one bit per two-flop synchronizer (specification, section 9.1). The
 effect of each reset alone is given in the specification, section 9.2, and
 the outcome at the ports in the interface specification, section 8.
 
-The core_clk tree of the base top has a latency of 474.0 ps at SS, and the
-narrowed top's 435.4 ps (runs top_full_06 and narrow_02). The skew across
-both levels is 55.0 ps at SS and 35.2 ps at FF in the base revision and
-65.1 ps and 42.4 ps in the narrowed one, against the specification's 100 ps
-(release run release_01).
+In release 1.0 the core_clk tree of the base top had a latency of 474.0 ps
+at SS, and the narrowed top's 435.4 ps (runs top_full_06 and narrow_02). In
+release 1.1 the skew across both levels is 57.0 ps at SS and 42.7 ps at FF
+in the base revision and 47.4 ps and 36.2 ps in the narrowed one, against
+the specification's 100 ps (release run release_02).
 
 Release 1.1 changes the core_clk latency, which is the reference of every
 port budget (section 4), so the chip's clock tree must be balanced to the new
-figures and chip timing run again with release 1.1's views once they are
-handed off. The mean register arrival of the release 1.1 candidate (commit
-3565b84, runs/signoff_02.rst) is given against release 1.0's in the
-following table, in ps, as the sign-off command reads it with the
-partitions' timing models. These figures are not yet those of a release.
+figures, and chip timing must be run again with release 1.1's views. The
+mean register arrival of release 1.1 (run release_02: the base top at
+commit f0dc248, the narrowed top at commit a7699be) is given against
+release 1.0's in the following table, in ps, as the sign-off command reads
+it with the partitions' timing models.
 
 ==========  ======================  ======================  ======================
 Revision    SS, 1.0 and 1.1         TT, 1.0 and 1.1         FF, 1.0 and 1.1
 ==========  ======================  ======================  ======================
 Base        474.0, 365.3            344.8, 283.5            270.0, 240.2
-Narrowed    435.4, 377.4            313.4, 292.8            243.7, 248.1
+Narrowed    435.4, 368.7            313.4, 289.1            243.7, 247.3
 ==========  ======================  ======================  ======================
 
-The hand-off timing models of release 1.1 are to be checked against these
-figures in its release record, with the register arrivals behind the clock
-pin that each hand-off folder now holds per corner.
+The hand-off timing models of release 1.1 carry these figures: at each
+corner the core_clk clock tree path of each top's model, from its minimum to
+its maximum at the lowest input slew, and the mean early and late register
+arrival that each hand-off folder holds beside the model
+(``tfo_top_CORNER_clock.txt``), enclose the mean arrival of the table. The
+figures of both are given in the following table, in ps, as read from the
+hand-off folders that ``make handoff`` wrote from the layouts of run
+release_02.
+
+==========  ======  ===========================  ===============================
+Revision    Corner  Model clock tree path        Early and late register mean
+==========  ======  ===========================  ===============================
+Base        SS      315.4 to 386.5               322.8 and 372.8
+Base        TT      251.2 to 305.6               251.9 and 289.9
+Base        FF      212.4 to 263.2               214.6 and 246.2
+Narrowed    SS      289.3 to 387.1               326.6 and 378.1
+Narrowed    TT      229.1 to 304.6               257.6 and 297.3
+Narrowed    FF      197.8 to 261.9               221.4 and 254.9
+==========  ======  ===========================  ===============================
 
 4 Port budgets
 ==============
@@ -187,16 +203,16 @@ listed in the following table, because their drops add.
 ===========  =======  ===============  ================================
 Level        Share    Base revision    Narrowed revision
 ===========  =======  ===============  ================================
-Partition    0.5%     0.37%            the same partition
-Top          2.5%     2.19%            2.20%
-Total        3.0%     2.56%            2.57%
+Partition    0.5%     0.42%            the same partition
+Top          2.5%     2.19%            not yet read
+Total        3.0%     2.61%            not yet read
 ===========  =======  ===============  ================================
 
-The figures are from the release run (runs/release_01.rst): the
-partition's from part_full_09, the base top's from top_full_06 and the
-narrowed top's from narrow_02, each top drawing every partition's power of
-part_full_09 at its M5 supply pins. The loaded power of the base top is
-162.2 mW and of the narrowed top 160.8 mW, with 32.1 mW in each partition.
+The figures are from the release run of release 1.1 (runs/release_02.rst):
+the partition's from part_full_12, the base top's from top_full_09 and the
+narrowed top's from narrow_08, once it has ended, each top drawing every
+partition's power of part_full_12 at its M5 supply pins. The loaded power of the base top is
+162.8 mW and of the narrowed top 161.7 mW, with 32.0 mW in each partition.
 The narrowed top is fed from 35 of the base's 40 VDD pads and all 35 VSS
 pads, those that lie wholly inside its die.
 
@@ -219,7 +235,7 @@ The chains hold 19,637 flip-flops. Chain 19 returns its pattern inverted.
 Synchronizer flip-flops are on no chain. The base revision orders each top
 chain by clock leaf after its tree; the narrowed revision keeps the base's
 order flop by flop, so both take the same patterns. The shift simulation
-through every chain passed on both revisions (release run release_01).
+through every chain passed on both revisions (release run release_02).
 
 9 Typical-only SRAM views
 =========================
@@ -227,24 +243,34 @@ through every chain passed on both revisions (release run release_01).
 The SRAM macros have typical views only, and the constraints derate their
 delays by 10% both ways. The following figures rest on them and are
 estimates: every slack through an SRAM at SS or FF, the loaded power, the
-idle-power ratios of 6.95% and 6.72% (release run release_01), and the IR
+idle-power ratios of 7.37% and 7.36% (release run release_02), and the IR
 drop of section 7.
 
 10 Open items
 =============
 
-Both revisions are signed off at release 1.0 (runs/release_01.rst, commit
-6f766aa): SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow with the
-sign-off command's release bars, and every own check passing on both. No
-sign-off item is open. Both revisions carry the following open points, none
-of which a sign-off item judges:
+Release 1.1 (runs/release_02.rst) has
+SIGNOFF PASS on tfo_part and tfo_top at commit f0dc248 with the sign-off
+command's release bars, and every own check passing on both revisions; the
+narrowed top's whole run with the release bars at commit a7699be, after the
+fixes of its repairs (narrow_08), was running when these notes were
+written, so the narrowed top of release 1.1 is not yet signed off. One make
+signoff from a clean clone of the final commit has not been made. No
+sign-off item is listed as open. Release 1.0 (runs/release_01.rst, commit
+6f766aa) stays reproducible from its commit, and its narrowed top's views
+stay the ones to use until release 1.1's narrowed top is signed off.
+Both revisions carry the following open points, none of which a sign-off
+item judges:
 
 - one parasitic extraction serves all three corners (section 2)
 - the constraint files depend on a procedure of the sign-off installation
   for the mean clock arrival (section 4)
 - figures through the SRAMs are estimates (section 9)
-- the top's hold slack is thin at the partitions' scan inputs: +2.3 ps by
-  the partition's model and +1.7 ps flat in the base, +3.3 ps flat in the
-  narrowed top
+- the aims of release 1.1 that the README lists as missed (latest
+  register of the narrowed top, the partition's insertion, hold buffers of
+  the register class on the base top and from a partition on the narrowed
+  top, the port registers' 25 ps and the clock network's power); the
+  top's hold slack at FF is +6.4 ps (base) and +8.2 ps (narrowed) by
+  the partition's model and +9.2 and +8.6 ps flat
 - the power figures come from runs without cell delays, and the DRC deck
   ran on samples of windows, as the sign-off command draws them

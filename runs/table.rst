@@ -64,6 +64,13 @@ clock_trial_14  tfo_top   f439bb5 (6)  tree      not run    not run   not run  n
 clock_trial_15  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
 clock_trial_16  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
 clock_trial_17  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+part_full_12    tfo_part  f439bb5 (6)  release   +24.5      0         +8.3     0         0    4,344       51.9 %
+top_full_09     tfo_top   f439bb5 (6)  release   +80.3 (5)  0         +6.4     0         0    4,342       not read
+narrow_04       tfo_top   f439bb5 (6)  release   +79.5 (5)  0         +8.4     0         0    4,316       not read
+narrow_05       tfo_top   f439bb5 (6)  recorded  +39.5 (5)  0         +4.7     0         not  4,399       not read
+narrow_06       tfo_top   f439bb5 (6)  release   +39.5 (5)  0         +4.7     0         not  4,399       not read
+narrow_07       tfo_top   f439bb5 (6)  recorded  +49.9 (5)  0         +8.2     0         not  4,311       not read
+narrow_08       tfo_top   f439bb5 (6)  release   +49.9 (5)  0         +8.2     0         not  4,311       not read
 ==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -146,6 +153,20 @@ partition of part_full_11, each with its narrowed top, made from patches
 against commit f0dc248 while release 1.1 ran (runs/clock_trials_02.rst).
 None of them is in release 1.1. clock_trial_14 was stopped after the tree
 stage.
+
+part_full_12, top_full_09 and narrow_04 are the whole runs, with the
+release bars, of one make signoff of both revisions from a clean clone of
+commit f0dc248 (runs/release_02.rst): the partition and the base top ended
+in SIGNOFF PASS with the figures of part_full_11 and top_full_08, whose
+layouts they rebuilt byte for byte; the narrowed top failed its frozen
+check, since its placement repair had rebuilt logic. narrow_05 is the
+narrowed top laid out again after the fix (commit d448254), in the same
+build folder, and recorded in the checks whose figures runs/signoff.csv
+holds; narrow_06 is its whole run with the release bars at commit 4522e59,
+stopped after it failed the electrical check. narrow_07 is the narrowed top
+laid out again with 10 % slew margins (commit d754b0f) and recorded, and
+narrow_08 its whole run with the release bars at commit a7699be
+(running when this table was written).
 
 clock_baseline_01 measures the core_clk structure of the release 1.0
 layouts (part_full_09, top_full_06 and narrow_02) and makes no layout, so the

@@ -15,7 +15,7 @@ hardened partitions and 15 SRAM macros. The specification is
 
 The picture shows the routed top level of the base revision without its
 supply straps and the layers above M4, drawn from run top_full_08 (commit
-3565b84, the release 1.1 candidate). It shows the west column with the top's
+3565b84), whose layout release 1.1's run top_full_09 rebuilt byte for byte. It shows the west column with the top's
 logic and three SRAMs, the four partitions, the channels with the repeater
 registers, the free east strip that the narrowed revision cedes and the east
 column of output registers. The core_clk trunk runs on M6 and M7 and is not
@@ -23,108 +23,142 @@ drawn.
 
 ## Status
 
-**Release 1.1 in progress, candidate commit 3565b84.** Main carries the
-designed core_clk structure of release 1.1 (specification, section 9.5): a
-partition tree of LVT buffers with double-width upper nets, a trunk built by
-script from the port to the four partition clock gates, and the top's leaves
-balanced to the partitions' registers, on both revisions. Built from a clean
-clone of that commit (runs/signoff_02.rst), the partition ends in SIGNOFF
-PASS, both tops pass every check whose figures are recorded, and all 41
-own-check and build items of both revisions pass. No release run of it has
-been made, and the whole runs of its tops have not run, so the release bars,
-DRC and LVS of this commit's tops stand open (they passed on commit 9cc1c92,
-whose tops are the same). The trials are in
-[runs/clock_trials_01.rst](runs/clock_trials_01.rst) and release 1.0's clock
-figures in [runs/clock_baseline_01.rst](runs/clock_baseline_01.rst).
+**Release 1.1 (partition and base top at commit f0dc248, narrowed top at
+commit a7699be).** Release 1.1 carries the designed core_clk structure of
+the specification, section 9.5: a partition tree of LVT buffers with
+double-width upper nets, a trunk built by script from the port to the four
+partition clock gates, and the top's leaves balanced to the partitions'
+registers. RTL, ports, pin coordinates, outline, partition and SRAM places
+and the scan chains' membership are release 1.0's. One `make signoff` from
+a clean clone of commit f0dc248 with an empty build folder
+(runs/release_02.rst) rebuilt all three levels and ended with SIGNOFF PASS
+on `tfo_part` (part_full_12) and `tfo_top` (top_full_09) with the release
+bars, and with 43 of 44 own-check and build items passing; the narrowed top
+failed its `frozen` check there (narrow_04), because its repair after
+placement had rebuilt 25 cones of the base's logic. Fixed (commits 5d3e01e
+and d448254) and laid out again in the same build folder, where the
+partition and the base top came out byte for byte as before, the narrowed
+top then failed the electrical check on one scan-enable net (narrow_06);
+with 10 % slew and capacitance margins in its design repairs (commit
+d754b0f) it passed the frozen, electrical and clocks checks, every recorded
+check (narrow_07, record commit a7699be) and all its own checks. Its
+whole run with the release bars (narrow_08) was running when this README was written; until it ends in
+SIGNOFF PASS, the narrowed top of release 1.1 is not signed off, and
+release 1.0's narrowed top (commit 6f766aa) stays the one to hand off.
+One `make signoff` from a clean clone of the final commit, as the release
+plan asks, has not been made, so issue-level release 1.1 is not complete;
+`make handoff` ran in a copy of the build folder, for the clock figures of
+the integration notes; release 1.1's hand-off folders are to be written
+from the release build once narrow_08 passes.
 
-The following table gives release 1.1's aims against the candidate's
-figures and release 1.0's (base / narrowed), from clock_baseline_01 and
-runs/signoff_02.rst.
+Release 1.1 moves the core_clk latency, which is the reference of every
+port budget: the mean register arrival at SS falls from 474.0 to 365.3 ps
+(base) and from 435.4 to 368.7 ps (narrowed), with TT and FF in section 3
+of the [integration notes](doc/integration.rst). Chip timing must be run
+again with release 1.1's views, and the chip's clock tree balanced to the
+new latency. Nothing else at the ports changes.
 
-| Figure | Aim | Release 1.0 | Candidate 3565b84 |
-|---|---|---|---|
-| Latest register, flat, SS | at least 100 ps lower | 509.4 / 484.0 ps | 393.2 / 400.7 ps (missed on the narrowed top, by 16.7 ps) |
-| Partition clock pins, spread, SS and FF | within 10 ps | 2.9 / 6.5 ps at SS | 1.0 and 1.1 / 0.5 and 0.6 ps |
-| Partition insertion at SS, mean | at most 190 ps | 258.4 ps | 197.6 ps (missed: the LVT tree that IR asks for) |
-| Top hold buffers, register class | at most half | 2,259 / 1,948 | 1,302 / 961 (missed on the base, by 173) |
-| Top hold buffers, input port | lower | 1,592 / 1,257 | 515 / 745 |
-| Scan link, SRAM pin, partition pin | not higher | 423, 321, 5 / 474, 347, 40 | 276, 198, 0 / 308, 53, 0 |
-| From a partition | not higher | 0 / 0 | 0 / 222 (missed on the narrowed top) |
-| Hold at FF, partition, top, flat | at least +5 ps | +6.1, +2.3, +1.7 / +8.1, +3.3 ps | +8.3, +6.4, +9.2 / +8.4, +8.9 ps |
-| Port registers against the mean, SS and FF | within 25 ps | sign-off bar 50 ps | -29.0 to +13.5 / -17.0 to +25.5 ps flat; sign-off 22.5 / 30.2 ps (missed) |
-| core_clk skew, SS | within 100 ps | 55.0 / 65.1 ps | 57.0 / 47.4 ps |
-| Standard-cell power at full load, clock network | lower | 59.9 mW, 9.60 mW / 58.6 mW, 9.29 mW | 60.5 mW, 10.69 mW / 59.5 mW, 10.29 mW (missed) |
+The following table gives release 1.1's aims against release 1.0's figures
+and release 1.1's (base / narrowed): the base's from runs/signoff_02.rst,
+whose layouts release_02 rebuilt byte for byte, the narrowed top's from
+``make clock-baseline`` and the runs of release_02 on its layout after the
+fixes (narrow_07). Where an aim is missed, the best figure of the later trials
+(runs/clock_trials_02.rst, not in release 1.1) is given beside it; the
+trials' narrowed tops were built with the repair that rebuilt logic.
 
-Open for release 1.1: the release run itself (one `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone, which compares its figures with
-the committed record) and `make handoff`; the missed aims above, of which
-the base top's register class (tried through seven top layouts) and the
-partition's insertion (bound by its IR share) have had more than three
-attempts, and the narrowed top's latest register, its class from a
-partition, the port registers' 25 ps and the clock power have had fewer;
-and the integration notes' new core_clk latency, which chip timing needs
-once release 1.1 is handed off. Release 1.0's hand-off stays the one to use
-until then.
+| Figure | Aim | Release 1.0 | Release 1.1 | Best trial, not released |
+|---|---|---|---|---|
+| Latest register, flat, SS | at least 100 ps lower | 509.4 / 484.0 ps | 393.2 / 393.9 ps: missed on the narrowed top by 9.9 ps | 377.3 / 387.6 ps (trial 16) |
+| Partition clock pins, spread, SS and FF | within 10 ps | 2.9 / 6.5 ps at SS | 1.0 and 1.1 / 0.5 and 0.6 ps | |
+| Partition insertion at SS, mean | at most 190 ps | 258.4 ps | 197.6 ps: missed; the LVT tree keeps the partition's IR share | 179.4 ps (trial 7, VSS drop 0.67% against 0.5%) |
+| Top hold buffers, register class | at most half | 2,259 / 1,948 | 1,302 / 1,115: missed by 173 and 141 | 1,072 (trial 16) / 943 (trial 11) |
+| Top hold buffers, input port | lower | 1,592 / 1,257 | 515 / 482 | |
+| Scan link, SRAM pin, partition pin | not higher | 423, 321, 5 / 474, 347, 40 | 276, 198, 0 / 343, 15, 0 | |
+| From a partition | not higher | 0 / 0 | 0 / 166: missed on the narrowed top | 1 / 116 (trial 17) |
+| Hold at FF, partition, top, flat | at least +5 ps | +6.1, +2.3, +1.7 / +8.1, +3.3 ps | +8.3, +6.4, +9.2 / +8.2, +8.6 ps | |
+| Port registers against the mean, SS and FF | within 25 ps | sign-off bar 50 ps | -29.0 to +13.5 / -17.3 to +21.6 ps flat: missed on the base by 4.0 ps | -17.7 to +13.6 / -16.8 to +11.1 ps (trial 16) |
+| core_clk skew, SS | within 100 ps | 55.0 / 65.1 ps | 57.0 / 47.4 ps | |
+| Standard-cell power at full load, clock network | lower | 59.9 mW, 9.60 mW / 58.6 mW, 9.29 mW | 60.5 mW, 10.69 mW / 59.5 mW, 10.35 mW: missed | 59.8 mW, 9.69 mW (trial 16) / 58.8 mW, 9.54 mW (trial 12) |
 
-**Release 1.0, commit 6f766aa.** Both revisions are signed off at release
-1.0, which is rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clone
-of commit 6f766aa. One `make
-signoff` from a clean clone of commit 6f766aa with an empty build folder
-(runs/release_01.rst) rebuilt the partition, the base top and the narrowed
-top to GDS and ended with SIGNOFF PASS on `tfo_part` (part_full_09),
-`tfo_top` (top_full_06) and `tfo_top_narrow` (narrow_02), each with the
-sign-off command's release bars (`--release`) and the lock check passing,
-and with all 44 own-check and build items of both revisions passing. The RTL
-is frozen at commit f439bb5 and passes all twelve bench runs. The outline
-frozen with the RTL is in section 11.6 of the specification, and the notes
-for chip integration are in [doc/integration.rst](doc/integration.rst).
+Each missed aim but the narrowed top's register class had at least three
+attempts: the latest register and the
+register class through the trials of runs/clock_trials_01.rst and
+runs/clock_trials_02.rst, the partition's insertion through three partition
+trees (trials 7, 8a and 8b), the class from a partition, the port registers
+and the clock power through trials 9 and 11 to 17. The causes found are in
+those records: the top's gated branches, behind small clock gates, come
+late against its free ones, and the tree builder balances them only
+coarsely; the partition's tree is LVT, since its SLVT trees drew 0.67% and
+0.498% of VSS drop against the partition's 0.5% share; and the top's
+clock network was larger than release 1.0's, mostly in the BUFx24 roots of
+its gated branches (1.69 mW), which trial 11 showed. Trial 16 (fuller leaf
+clusters on BUFx8 roots) is the best later design but trades the misses:
+on the base top it meets the register class and the port registers, and
+misses the partition-pin class (8 against 5) and the class from a
+partition (70 against none), so it is left to a later release. The
+narrowed top's figures are those of its layout after the two fixes
+(narrow_07), which keeps the base's logic; the trials' narrowed tops were
+built with the repair that rebuilt logic, so they are not its attempts, and
+its register class (1,115 against 974) has had none of its own. Release 1.1's hand-off replaces release 1.0's
+once its narrowed top is signed off.
 
-Closed: every target in the table below, for both revisions; the narrowed
+Closed: every target in the table below for the base revision, and for
+the narrowed one all but its sign-off, whose release run is open; the narrowed
 revision built by make from the base's routed top, with its own
 configuration, die goal and `[frozen]` table; the pin comparison between the
-revisions; `make handoff` for both revisions. `signoff/pending` holds no
+revisions. `signoff/pending` holds no
 row, and the bench has no open item.
 
-Open, none of them a sign-off item: every figure through the SRAMs rests on
-their typical-only views and is an estimate, as are the power figures, which
-come from runs without cell delays; one parasitic extraction serves all
-three corners, since the kit has one set of RC rules; the top's hold slack
-is thin at the partitions' scan inputs (+2.3 ps by the partition's model,
-+1.7 ps flat in the base); the DRC deck runs on samples of windows, as the
-sign-off command draws them. The rest is in section 10 of the integration
-notes.
+Open, none of them a sign-off item: one `make signoff` of all three
+levels from a clean clone of the final commit, which release 1.1 still
+lacks (section above); the aims of release 1.1 listed as missed above; every figure through the SRAMs rests on their typical-only
+views and is an estimate, as are the power figures, which come from runs
+without cell delays; one parasitic extraction serves all three corners,
+since the kit has one set of RC rules; the DRC deck runs on samples of
+windows, as the sign-off command draws them. The rest is in section 10 of
+the integration notes.
+
+**Release 1.0, commit 6f766aa.** Release 1.0 is rebuilt by `make signoff
+SIGNOFF_FLAGS=--release` from a clone of commit 6f766aa (runs/release_01.rst),
+which ended with SIGNOFF PASS on all three configurations and all 44
+own-check and build items passing. The RTL is frozen at commit f439bb5 and
+passes all twelve bench runs. The outline frozen with the RTL is in section
+11.6 of the specification, and the notes for chip integration are in
+[doc/integration.rst](doc/integration.rst).
 
 The following table gives the specification's targets against the measured
-results. Every figure is from run release_01 at commit 6f766aa, unless a
-row names another run.
+results. Every figure is from run release_02: the partition's and the base's at
+commit f0dc248, the narrowed top's at commit a7699be (narrow_07, and
+narrow_08 for IR and the sign-off verdict).
 
 | Target | Specification | Base revision | Narrowed revision |
 |---|---|---|---|
 | Sustained throughput | at least 8 REs per cycle | 8.0 | 8.0 |
 | Latency, west to east | at most 18 cycles | 17 | 17 |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +25.6 ps partition, +46.9 ps top by the partition's model, +17.4 ps flat | +42.2 ps top, +13.7 ps flat |
-| Hold at FF | slack at least 0 | +6.1 ps partition, +2.3 ps top, +1.7 ps flat | +8.1 ps top, +3.3 ps flat |
-| SLVT share per level | at most 32% | 13.0% partition, 2.4% top (routed) | 1.5% top |
-| core_clk skew across the hierarchy | at most 100 ps | 55.0 ps at SS, 35.2 ps at FF (flat, both modes) | 65.1 ps at SS, 42.4 ps at FF |
-| Idle standard-cell power | at most 15% of full load | 6.95% (estimate, typical-only SRAM views) | 6.72% (estimate) |
-| Partition utilization, routed | 54% within 3 points | 52.0% | same partition |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | slack at least 0 | +24.5 ps partition, +80.3 ps top by the partition's model, +13.1 ps flat | +49.9 ps top, +13.1 ps flat |
+| Hold at FF | slack at least 0 | +8.3 ps partition, +6.4 ps top, +9.2 ps flat | +8.2 ps top, +8.6 ps flat |
+| SLVT share per level | at most 32% | 11.1% partition, 3.8% top (routed) | 3.5% top |
+| core_clk skew across the hierarchy | at most 100 ps | 57.0 ps at SS, 42.7 ps at FF (flat, both modes) | 47.4 ps at SS, 36.2 ps at FF |
+| Idle standard-cell power | at most 15% of full load | 7.37% (estimate, typical-only SRAM views) | 7.36% (estimate) |
+| Partition utilization, routed | 54% within 3 points | 51.9% | same partition |
 | Channels between partitions | at most 12 um | 11.99 um | 11.99 um |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.19% top plus 0.37% partition | 2.20% top plus 0.37% partition |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.19% top plus 0.42% partition | not yet read (narrow_08) top plus 0.42% partition |
 | Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | 355.212 x 241.92 um |
 | Pins against the base | N, S, W unmoved, E order and spacing kept | pass, 0 dbu from the base pin file | pass, 0 dbu difference, east edge 30.888 um in |
 | Cells, first synthesis | 26,000 partition, 16,000 top | 29,226 partition, 21,164 top | same netlists |
-| Sign-off | SIGNOFF PASS at every level | PASS with --release, partition and top | PASS with --release |
+| Sign-off | SIGNOFF PASS at every level | PASS with --release, partition and top | open: narrow_08 running; narrow_07 passed frozen, electrical, clocks and every recorded check |
 
 Every layout run and sign-off run is listed in [runs/table.rst](runs/table.rst),
-each with a record of its own. The release run is
-[runs/release_01.rst](runs/release_01.rst); the base revision's first clean
+each with a record of its own. The release runs are
+[runs/release_02.rst](runs/release_02.rst) (release 1.1) and
+[runs/release_01.rst](runs/release_01.rst) (release 1.0); the base revision's first clean
 sign-off is [runs/signoff_01.rst](runs/signoff_01.rst), the top's repair by
 class (crosstalk buffering off, hold buffers by endpoint class) is
 [runs/top_hold_01.rst](runs/top_hold_01.rst), and the narrowed revision's
 first layout is [runs/narrow_01.rst](runs/narrow_01.rst). The narrowed
 revision is drawn in
 [runs/layout_tfo_top_narrow_routed.png](runs/layout_tfo_top_narrow_routed.png)
-(run narrow_03, commit 3565b84).
+(run narrow_07, commit d754b0f, the layout of release 1.1).
 
 ## Running
 

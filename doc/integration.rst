@@ -204,14 +204,14 @@ listed in the following table, because their drops add.
 Level        Share    Base revision    Narrowed revision
 ===========  =======  ===============  ================================
 Partition    0.5%     0.42%            the same partition
-Top          2.5%     2.19%            not yet read
-Total        3.0%     2.61%            not yet read
+Top          2.5%     2.19%            2.20%
+Total        3.0%     2.61%            2.62%
 ===========  =======  ===============  ================================
 
 The figures are from the release run of release 1.1 (runs/release_02.rst):
 the partition's from part_full_12, the base top's from top_full_09 and the
-narrowed top's from narrow_08, once it has ended, each top drawing every
-partition's power of part_full_12 at its M5 supply pins. The loaded power of the base top is
+narrowed top's from narrow_08, each top drawing every partition's power of
+part_full_12 at its M5 supply pins. The loaded power of the base top is
 162.8 mW and of the narrowed top 161.7 mW, with 32.0 mW in each partition.
 The narrowed top is fed from 35 of the base's 40 VDD pads and all 35 VSS
 pads, those that lie wholly inside its die.
@@ -249,16 +249,15 @@ drop of section 7.
 10 Open items
 =============
 
-Release 1.1 (runs/release_02.rst) has
-SIGNOFF PASS on tfo_part and tfo_top at commit f0dc248 with the sign-off
-command's release bars, and every own check passing on both revisions; the
-narrowed top's whole run with the release bars at commit a7699be, after the
-fixes of its repairs (narrow_08), was running when these notes were
-written, so the narrowed top of release 1.1 is not yet signed off. One make
-signoff from a clean clone of the final commit has not been made. No
-sign-off item is listed as open. Release 1.0 (runs/release_01.rst, commit
-6f766aa) stays reproducible from its commit, and its narrowed top's views
-stay the ones to use until release 1.1's narrowed top is signed off.
+Both revisions are signed off at release 1.1 (runs/release_02.rst):
+SIGNOFF PASS on tfo_part and tfo_top at commit f0dc248 and on
+tfo_top_narrow at commit a7699be, after the fixes of its repairs
+(narrow_08), each with the sign-off command's release bars, and every own
+check passing on both revisions. One make signoff from a clean clone of the
+final commit has not been made. No
+sign-off item is open. Release 1.0 (runs/release_01.rst, commit 6f766aa)
+stays reproducible from its commit; its views are replaced by release
+1.1's.
 Both revisions carry the following open points, none of which a sign-off
 item judges:
 

@@ -26,7 +26,8 @@ top was laid out again (section 3): after the fix of its repairs' logic
 (commits 5d3e01e and d448254, narrow_05 and narrow_06) its whole run failed
 the electrical check on one net, and after the 10 % slew margins of commit
 d754b0f (narrow_07, recorded in commit a7699be) its whole run with the
-release bars was made again (narrow_08, section 4). Release 1.1 therefore
+release bars was made again and ended in SIGNOFF PASS (narrow_08, section
+4). Release 1.1 therefore
 rests on separate runs of the sign-off command in one build folder, not on
 one ``make signoff`` from a clean clone of one commit, which the release
 plan asks for; that run is still to be made.
@@ -224,8 +225,27 @@ with the release bars, naming part_full_12 for its levels check::
         -D part_report=build/signoff/tfo_part.full/report.json \
         signoff/tfo_top_narrow.toml --out build/signoff/tfo_top_narrow.full
 
-It started at 05:33 UTC. This record was written while it ran; its
-verdict is not part of it.
+It started at 05:33 and ended at 06:54 UTC. Its report (narrow_08)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 169 s
+            note: pins: frozen.except allows 260 changes
+    PASS  slack        39 of 39 items passed, 610 s
+    PASS  clocks       16 of 16 items passed, 950 s
+    PASS  ir           2 of 2 items passed, 1548 s
+            note: static, with ideal supplies: VDD at the 330 points of power.sources; VSS at the 315 points of power.sources
+    PASS  drc          3 of 3 items passed, 4813 s
+            note: the deck ran on 180 of the die's 900 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: synth_cells=21164 die_area_um2=85933 core_area_um2=83372 cell_area_um2=4310.7
+             wire_length_um=3.0308e+05 power_mw=161.73 setup_slack_ns=0.049861 hold_slack_ns=0.008206
+    SIGNOFF PASS tfo_top_narrow: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its report.json carries ``"release": true`` and an empty ``not_run`` list,
+and its record check passed against the rows of commit a7699be. The
+partition's GDS that its levels check found judged is part_full_12's.
 
 5 Own checks and builds
 -----------------------
@@ -268,12 +288,19 @@ tfo_top GDS (narrowed)          25d8df55ff2336129536906e51261f7fcc8713ba663fa486
 6 Hand-off
 ----------
 
-``make handoff`` ran in a copy of this build folder (the clone's layout
-folders copied with their dates, at four threads), where it wrote the
-three hand-off folders; the narrowed top's routed DEF it laid out again
-there has the SHA-256 of section 5. The clock figures of section 7 and of
-the integration notes were read from those folders. The hand-off from this
-build folder itself waits for the narrowed top's run of section 4.
+``make handoff`` then ran in the same clone at commit a7699be, at six
+threads; it laid nothing out again and took under a minute. It wrote three
+folders under build/flow_layout/handoff: tfo_part (254 MB), tfo_top
+(306 MB) and tfo_top_narrow (283 MB), each with the routed database, GDS,
+LEF abstract, Liberty at SS, TT and FF with the register clock arrivals
+beside them, routed netlist, SPEF under each corner's name, SDC of both
+modes, pin-order file and a README; each top's also holds its pin
+comparison with the base pin file, which passed for both. The GDS files
+handed off have the SHA-256 of section 5, those that part_full_12,
+top_full_09 and narrow_08 judged. Each top's Liberty and clock arrival
+files equal, byte for byte, those of the earlier ``make handoff`` in a copy
+of this build folder from which the integration notes were written. Nothing
+of it is committed.
 
 7 Interface figures
 -------------------

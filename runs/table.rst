@@ -70,7 +70,7 @@ narrow_04       tfo_top   f439bb5 (6)  release   +79.5 (5)  0         +8.4     0
 narrow_05       tfo_top   f439bb5 (6)  recorded  +39.5 (5)  0         +4.7     0         not  4,399       not read
 narrow_06       tfo_top   f439bb5 (6)  release   +39.5 (5)  0         +4.7     0         not  4,399       not read
 narrow_07       tfo_top   f439bb5 (6)  recorded  +49.9 (5)  0         +8.2     0         not  4,311       not read
-narrow_08       tfo_top   f439bb5 (6)  release   +49.9 (5)  0         +8.2     0         not  4,311       not read
+narrow_08       tfo_top   f439bb5 (6)  release   +49.9 (5)  0         +8.2     0         0    4,311       not read
 ==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -165,8 +165,8 @@ build folder, and recorded in the checks whose figures runs/signoff.csv
 holds; narrow_06 is its whole run with the release bars at commit 4522e59,
 stopped after it failed the electrical check. narrow_07 is the narrowed top
 laid out again with 10 % slew margins (commit d754b0f) and recorded, and
-narrow_08 its whole run with the release bars at commit a7699be
-(running when this table was written).
+narrow_08 its whole run with the release bars at commit a7699be, which
+ended in SIGNOFF PASS.
 
 clock_baseline_01 measures the core_clk structure of the release 1.0
 layouts (part_full_09, top_full_06 and narrow_02) and makes no layout, so the

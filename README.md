@@ -41,15 +41,12 @@ partition and the base top came out byte for byte as before, the narrowed
 top then failed the electrical check on one scan-enable net (narrow_06);
 with 10 % slew and capacitance margins in its design repairs (commit
 d754b0f) it passed the frozen, electrical and clocks checks, every recorded
-check (narrow_07, record commit a7699be) and all its own checks. Its
-whole run with the release bars (narrow_08) was running when this README was written; until it ends in
-SIGNOFF PASS, the narrowed top of release 1.1 is not signed off, and
-release 1.0's narrowed top (commit 6f766aa) stays the one to hand off.
-One `make signoff` from a clean clone of the final commit, as the release
-plan asks, has not been made, so issue-level release 1.1 is not complete;
-`make handoff` ran in a copy of the build folder, for the clock figures of
-the integration notes; release 1.1's hand-off folders are to be written
-from the release build once narrow_08 passes.
+check (narrow_07, record commit a7699be) and all its own checks, and its
+whole run with the release bars ended in SIGNOFF PASS (narrow_08). `make
+handoff` then wrote both revisions' hand-off folders from that build
+folder, with the GDS files that the three runs judged. One `make signoff`
+from a clean clone of the final commit, as the release plan asks, has not
+been made: release 1.1 rests on these separate runs in one build folder.
 
 Release 1.1 moves the core_clk latency, which is the reference of every
 port budget: the mean register arrival at SS falls from 474.0 to 365.3 ps
@@ -99,14 +96,12 @@ partition (70 against none), so it is left to a later release. The
 narrowed top's figures are those of its layout after the two fixes
 (narrow_07), which keeps the base's logic; the trials' narrowed tops were
 built with the repair that rebuilt logic, so they are not its attempts, and
-its register class (1,115 against 974) has had none of its own. Release 1.1's hand-off replaces release 1.0's
-once its narrowed top is signed off.
+its register class (1,115 against 974) has had none of its own. Release 1.1's hand-off replaces release 1.0's.
 
-Closed: every target in the table below for the base revision, and for
-the narrowed one all but its sign-off, whose release run is open; the narrowed
+Closed: every target in the table below, for both revisions; the narrowed
 revision built by make from the base's routed top, with its own
 configuration, die goal and `[frozen]` table; the pin comparison between the
-revisions. `signoff/pending` holds no
+revisions; `make handoff` for both revisions. `signoff/pending` holds no
 row, and the bench has no open item.
 
 Open, none of them a sign-off item: one `make signoff` of all three
@@ -142,11 +137,11 @@ narrow_08 for IR and the sign-off verdict).
 | Idle standard-cell power | at most 15% of full load | 7.37% (estimate, typical-only SRAM views) | 7.36% (estimate) |
 | Partition utilization, routed | 54% within 3 points | 51.9% | same partition |
 | Channels between partitions | at most 12 um | 11.99 um | 11.99 um |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.19% top plus 0.42% partition | not yet read (narrow_08) top plus 0.42% partition |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | 2.19% top plus 0.42% partition | 2.20% top plus 0.42% partition |
 | Outline | about 1.6 by 1 | 386.10 x 241.92 um (1.60), frozen | 355.212 x 241.92 um |
 | Pins against the base | N, S, W unmoved, E order and spacing kept | pass, 0 dbu from the base pin file | pass, 0 dbu difference, east edge 30.888 um in |
 | Cells, first synthesis | 26,000 partition, 16,000 top | 29,226 partition, 21,164 top | same netlists |
-| Sign-off | SIGNOFF PASS at every level | PASS with --release, partition and top | open: narrow_08 running; narrow_07 passed frozen, electrical, clocks and every recorded check |
+| Sign-off | SIGNOFF PASS at every level | PASS with --release, partition and top | PASS with --release (narrow_08) |
 
 Every layout run and sign-off run is listed in [runs/table.rst](runs/table.rst),
 each with a record of its own. The release runs are

@@ -171,3 +171,9 @@ ended in SIGNOFF PASS.
 clock_baseline_01 measures the core_clk structure of the release 1.0
 layouts (part_full_09, top_full_06 and narrow_02) and makes no layout, so the
 table has no row for it. Its record gives the figures.
+
+release_03 (commit 75d7d40): one make signoff of all three levels with the
+release bars from a clean clone with an empty build folder
+(runs/release_03.rst): SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow,
+44 of 44 own-check and build items passing, record check passing on each
+level; make handoff wrote all three folders, the narrowed GDS rewritten.

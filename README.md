@@ -23,8 +23,7 @@ drawn.
 
 ## Status
 
-**Release 1.1 (partition and base top at commit f0dc248, narrowed top at
-commit a7699be).** Release 1.1 carries the designed core_clk structure of
+**Release 1.1, commit 75d7d40.** Release 1.1 carries the designed core_clk structure of
 the specification, section 9.5: a partition tree of LVT buffers with
 double-width upper nets, a trunk built by script from the port to the four
 partition clock gates, and the top's leaves balanced to the partitions'
@@ -44,9 +43,14 @@ d754b0f) it passed the frozen, electrical and clocks checks, every recorded
 check (narrow_07, record commit a7699be) and all its own checks, and its
 whole run with the release bars ended in SIGNOFF PASS (narrow_08). `make
 handoff` then wrote both revisions' hand-off folders from that build
-folder, with the GDS files that the three runs judged. One `make signoff`
-from a clean clone of the final commit, as the release plan asks, has not
-been made: release 1.1 rests on these separate runs in one build folder.
+folder, with the GDS files that the three runs judged. Then one `make signoff` with the release bars from a clean clone of
+commit 75d7d40 with an empty build folder (runs/release_03.rst, 164
+minutes) ended in SIGNOFF PASS on `tfo_part`, `tfo_top` and
+`tfo_top_narrow`, with all 44 own-check and build items passing and the
+record check equal to runs/signoff.csv on each level; `make handoff` wrote
+all three hand-off folders. The narrowed top's hand-off GDS was written
+again by `make handoff`, and its SHA-256 differs from the file that its run
+judged (open, runs/release_03.rst section 2).
 
 Release 1.1 moves the core_clk latency, which is the reference of every
 port budget: the mean register arrival at SS falls from 474.0 to 365.3 ps
@@ -104,9 +108,7 @@ configuration, die goal and `[frozen]` table; the pin comparison between the
 revisions; `make handoff` for both revisions. `signoff/pending` holds no
 row, and the bench has no open item.
 
-Open, none of them a sign-off item: one `make signoff` of all three
-levels from a clean clone of the final commit, which release 1.1 still
-lacks (section above); the aims of release 1.1 listed as missed above; every figure through the SRAMs rests on their typical-only
+Open, none of them a sign-off item: the narrowed top's hand-off GDS, written again by `make handoff` after its run, differs in its bytes from the judged one (runs/release_03.rst); the aims of release 1.1 listed as missed above; every figure through the SRAMs rests on their typical-only
 views and is an estimate, as are the power figures, which come from runs
 without cell delays; one parasitic extraction serves all three corners,
 since the kit has one set of RC rules; the DRC deck runs on samples of

@@ -249,13 +249,13 @@ drop of section 7.
 10 Open items
 =============
 
-Both revisions are signed off at release 1.1 (runs/release_02.rst):
-SIGNOFF PASS on tfo_part and tfo_top at commit f0dc248 and on
-tfo_top_narrow at commit a7699be, after the fixes of its repairs
-(narrow_08), each with the sign-off command's release bars, and every own
-check passing on both revisions. One make signoff from a clean clone of the
-final commit has not been made. No
-sign-off item is open. Release 1.0 (runs/release_01.rst, commit 6f766aa)
+Both revisions are signed off at release 1.1 (runs/release_03.rst): one
+make signoff from a clean clone of commit 75d7d40 with an empty build
+folder ended in SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow with
+the sign-off command's release bars, and every own check passing on both
+revisions. No sign-off item is open. The narrowed top's hand-off GDS was
+written again by make handoff after its run and differs in its bytes from
+the judged file (runs/release_03.rst, section 2). Release 1.0 (runs/release_01.rst, commit 6f766aa)
 stays reproducible from its commit; its views are replaced by release
 1.1's.
 Both revisions carry the following open points, none of which a sign-off

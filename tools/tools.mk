@@ -133,7 +133,7 @@ $(EQ_PART_DIR)/passed: $(STAMPS)/eq-part $(LIB_DONE)
 # sign-off crossing check.
 EQ_TOP_DIR = $(BUILD)/tfo_top/eq
 
-$(STAMPS)/eq-top: FORCE
+$(STAMPS)/eq-top: FORCE | $(TOP_NETLIST)
 	$(call stamp,tools/eqcheck/job.yaml.in scripts/remove_ports.py $(TOP_RTL) $(TOP_NETLIST),\
 	    $(SYNTH_TOOL_VERSION) $(EQUIV_TOOL_VERSION) $(EQ_WALL_S))
 

@@ -105,11 +105,17 @@ $(LIB_DONE): $(STAMPS)/libs
 
 # A stamp holds the sum of its inputs' contents and settings, and is rewritten
 # only when that sum changes. Stages depend on stamps, never on file dates, so
-# a touched file or a fresh checkout rebuilds nothing that is unchanged.
+# a touched file or a fresh checkout rebuilds nothing that is unchanged. An
+# input that does not exist yet fails the stamp: summed as missing, it would
+# change the stamp in the next make and redo the stage for nothing, so a
+# stamp waits for built inputs by order-only prerequisites.
 # $(call stamp,FILES,WORDS)
 define stamp
 	@mkdir -p $(@D)
-	@sum=$$( { sha256sum /dev/null $(1) || echo missing; printf '%s\n' '$(2)'; } | sha256sum | cut -c1-64 ); \
+	@for file in /dev/null $(1); do \
+	    [ -e $$file ] || { echo "stamp: $@ needs $$file, which does not exist"; exit 1; }; \
+	done
+	@sum=$$( { sha256sum /dev/null $(1) && printf '%s\n' '$(2)'; } | sha256sum | cut -c1-64 ); \
 	    if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 

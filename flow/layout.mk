@@ -345,29 +345,35 @@ $(TOP_FINAL_DEF): $(TOP_LAYOUT)/finish.done flow/scripts/write_def.tcl
 layout-top-full: $(TOP_FINAL_DEF)
 
 # ---- views of the top ----
-# As for the partition, one session per corner, with each corner's models of
-# the partitions and SRAMs. The abstract blocks M1 to M8 and leaves the M9
-# supply straps open for the bumps.
+# As for the partition, one session per corner, on the routed database and
+# its extraction, with each corner's models of the partitions and SRAMs. The
+# abstract blocks M1 to M8 and leaves the M9 supply straps open for the
+# bumps. The hand-off writes the narrowed top's views the same way.
 TOP_VIEWS          =  $(LAYOUT_BUILD)/views
 TOP_SRAM_LIBS      =  $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# $(call top_views,FOLDER,ODB,SPEF)
+define top_views
+mkdir -p $(1) && \
+grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' $(TOP_FUNC_SDC) > $(1)/tfo_top_views.sdc && \
+for corner in slow typical fast; do \
+    case $$corner in \
+        slow) libs="$(LAYOUT_SLOW_LIBS)";; \
+        typical) libs="$(LAYOUT_TYPICAL_LIBS)";; \
+        fast) libs="$(LAYOUT_FAST_LIBS)";; \
+    esac; \
+    env LAYOUT_ODB=$(2) VIEW_SPEF=$(3) \
+        VIEW_SDC=$(1)/tfo_top_views.sdc VIEW_CORNER=$$corner VIEW_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+        VIEW_LIBS="$$libs $(TOP_SRAM_LIBS) $(abspath $(TOP_PART_VIEWS))/tfo_part_$$corner.lib" \
+        VIEW_TOP_LAYER=M9 VIEW_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
+        $(LAYOUT_PIN) $(call run_layout,flow/scripts/write_views.tcl,$(1)/views_$$corner.log) \
+        || { tail -n 20 $(1)/views_$$corner.log; exit 1; }; \
+done
+endef
+
 $(TOP_VIEWS)/tfo_top.lef: $(TOP_LAYOUT)/finish.done flow/scripts/write_views.tcl $(TOP_FUNC_SDC)
-	@mkdir -p $(@D)
 	@echo "views: tfo_top abstract and timing models from 6_final"
-	@grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' $(TOP_FUNC_SDC) > $(@D)/tfo_top_views.sdc
-	@for corner in slow typical fast; do \
-	    case $$corner in \
-	        slow) libs="$(LAYOUT_SLOW_LIBS)";; \
-	        typical) libs="$(LAYOUT_TYPICAL_LIBS)";; \
-	        fast) libs="$(LAYOUT_FAST_LIBS)";; \
-	    esac; \
-	    env LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
-	        VIEW_SDC=$(@D)/tfo_top_views.sdc VIEW_CORNER=$$corner VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
-	        VIEW_LIBS="$$libs $(TOP_SRAM_LIBS) $(abspath $(TOP_PART_VIEWS))/tfo_part_$$corner.lib" \
-	        VIEW_TOP_LAYER=M9 VIEW_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
-	        $(LAYOUT_PIN) $(call run_layout,flow/scripts/write_views.tcl,$(@D)/views_$$corner.log) \
-	        || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
+	@$(call top_views,$(@D),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
 
 # =============================================================================
 # Placed timing and pictures

@@ -83,7 +83,7 @@ $(NARROW_STAMPS)/place: FORCE | $(NARROW_PART_LIBS)
 	$(call stamp,flow/tfo_top_narrow/config.mk flow/tfo_top/config.mk flow/tfo_top/post_detail_place.tcl \
 	    flow/scripts/repair_placed.tcl $(NARROW_PART_LIBS) $(TOP_PART_VIEWS)/tfo_part.lef,$(TOP_PART_VIEWS))
 
-$(NARROW_STAMPS)/cts: FORCE
+$(NARROW_STAMPS)/cts: FORCE | $(TOP_PART_VIEWS)/tfo_part_slow_clock.txt $(TOP_PART_VIEWS)/tfo_part_fast_clock.txt
 	$(call stamp,flow/tfo_top/pre_cts.tcl flow/tfo_top/post_cts.tcl flow/tfo_top/clock_trunk.tcl flow/tfo_top/clock_balance.tcl \
 	    $(TOP_PART_VIEWS)/tfo_part_slow_clock.txt $(TOP_PART_VIEWS)/tfo_part_fast_clock.txt \
 	    flow/tfo_top/post_detail_route.tcl $(LAYOUT_TOOL_SETTINGS) $(LAYOUT_TRUNK_ROUTING) $(LAYOUT_ROUTED_REPAIR),)

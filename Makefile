@@ -31,6 +31,7 @@ help:
 	@echo "Sign-off:  signoff (every level rebuilt, then every item), signoff-summary (last statuses)"
 	@echo "Groups:    signoff-top flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist"
 	@echo "Reports:   hold-classes clock-baseline (CLOCK_BASELINE_TOP=base or narrow)"
+	@echo "           scan-report (SCAN_REPORT_TOP=base or narrow)"
 	@echo "CI:        ci"
 	@echo "Items:"
 	@echo "$(SIGNOFF_ITEMS)" | fmt -w 90 | sed 's/^/           /'
@@ -321,7 +322,7 @@ ROUTED_FLOORPLAN_TOP = --routed --def $(REVISION_FINAL_DEF) \
     --floorplan $(REVISION_LAYOUT)/floorplan/floorplan.json \
     --settings flow/$(REVISION_NAME)/config.mk $(REVISION_LAYOUT)/floorplan/floorplan.mk \
     --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(TOP_MACRO_LEFS) $(CHECK_PART)/views/tfo_part.lef \
-    --abstract $(CHECK_PART)/views/tfo_part.lef
+    --abstract $(CHECK_PART)/views/tfo_part.lef --part-chains $(CHECK_PART_LAYOUT)/scan_chains.txt
 
 $(SIGNOFF_SUMMARY)/own-floorplan-part.status: FORCE $(call rebuilt,layout-part-full)
 	$(call item_run,$(CHECK_PIN) python3 scripts/check_floorplan.py $(ROUTED_FLOORPLAN_PART),$(FLOORPLAN_VERDICT))
@@ -354,17 +355,28 @@ $(SIGNOFF_SUMMARY)/own-logs-top-%.status:
 # partition. The top's chain file is traced again on every run from both
 # netlists and both stitches' chain files.
 SIMS_OUT    = $(CHECK_SIMS_DIR)/$(REVISION_NAME)
+# Every chain is held to the specification's chain table, which both
+# revisions share.
+SCAN_TABLE ?= tests/cases/scan_chains.txt
 SCAN_CHAINS = $(SIMS_OUT)/scan_shift/tfo_top_chains.txt
-SCAN_SHIFT  = $(CHECK_PIN) python3 scripts/top_chains.py \
+SCAN_TRACE  = $(CHECK_PIN) python3 scripts/top_chains.py \
                   --top-netlist $(REVISION_NETLIST) --top-chains $(REVISION_SCAN_CHAINS) \
                   --part-netlist $(CHECK_PART_RESULTS)/6_final.v --part-chains $(CHECK_PART_LAYOUT)/scan_chains.txt \
-                  --out $(SCAN_CHAINS) \
+                  $(if $(SCAN_TABLE),--expect $(SCAN_TABLE))
+SCAN_SHIFT  = $(SCAN_TRACE) --out $(SCAN_CHAINS) \
               && SIM_TOOL=$(SIM_TOOL) $(CHECK_PIN) python3 scripts/scan_shift_sim.py --top tfo_top --chains $(SCAN_CHAINS) \
                   --netlist $(REVISION_NETLIST) --netlist $(CHECK_PART_RESULTS)/6_final.v \
                   --out $(SIMS_OUT)/scan_shift
 RESET_SIM   = SIM_TOOL=$(SIM_TOOL) $(CHECK_PIN) python3 scripts/reset_sim.py \
                   --netlist $(REVISION_NETLIST) --netlist $(CHECK_PART_RESULTS)/6_final.v \
                   --out $(SIMS_OUT)/reset_sim
+
+# The tracer on small netlists: a good chain through a partition and its
+# segment, a cut link, a chain longer than its table and a top flop ahead of
+# a partition.
+.PHONY: test-top-chains
+test-top-chains:
+	@python3 tests/top_chains_test.py
 
 $(SIGNOFF_SUMMARY)/own-scan-shift-%.status:
 	$(call item_run,$(SCAN_SHIFT),^(top_chains|scan_shift_sim): (PASS|FAIL))
@@ -608,6 +620,31 @@ hold-classes:
 	    done; \
 	done; exit $$status
 
+# ---- scan chains by region ----
+# A report, not an item: the traced chain table, the top's scan flops by
+# region of the floorplan, shift cycles per pattern and the wire of the
+# chains, for one top revision (SCAN_REPORT_TOP=base or narrow).
+SCAN_REPORT_TOP    ?= base
+SCAN_REPORT_DIR    ?= $(CHECKS_OUT)/scan_report
+SCAN_REPORT_NAME    = $(if $(filter narrow,$(SCAN_REPORT_TOP)),tfo_top_narrow,tfo_top)
+SCAN_REPORT_LAYOUT  = $(if $(filter narrow,$(SCAN_REPORT_TOP)),$(CHECK_TOP_BUILD)/flow_layout/tfo_top_narrow,$(CHECK_TOP_LAYOUT))
+SCAN_REPORT_DEF     = $(SCAN_REPORT_LAYOUT)/$(SCAN_REPORT_NAME)_final.def
+SCAN_REPORT_OUT     = $(SCAN_REPORT_DIR)/$(SCAN_REPORT_NAME)
+
+.PHONY: scan-report
+scan-report: REVISION_NETLIST = $(SCAN_REPORT_LAYOUT)/results/asap7/tfo_top/base/6_final.v
+scan-report: REVISION_SCAN_CHAINS = $(SCAN_REPORT_LAYOUT)/scan_chains.txt
+scan-report:
+	@case "$(SCAN_REPORT_TOP)" in base|narrow) ;; \
+	    *) echo "scan_report: FAIL: SCAN_REPORT_TOP is $(SCAN_REPORT_TOP), not base or narrow"; exit 1;; esac
+	@mkdir -p $(SCAN_REPORT_OUT)
+	@$(SCAN_TRACE) --out $(SCAN_REPORT_OUT)/chains.txt --members $(SCAN_REPORT_OUT)/members.txt
+	@cat $(SCAN_REPORT_OUT)/chains.txt
+	@$(CHECK_PIN) python3 scripts/scan_report.py --def $(SCAN_REPORT_DEF) \
+	    --floorplan $(SCAN_REPORT_LAYOUT)/floorplan/floorplan.json \
+	    --members $(SCAN_REPORT_OUT)/members.txt --chains $(SCAN_REPORT_OUT)/chains.txt \
+	    --out $(SCAN_REPORT_OUT)/regions.txt
+
 # ---- core_clk baseline ----
 # A report, not an item: the flat core_clk arrivals by group at SS and FF,
 # the partitions' clock gates and pins, the clock tree paths of the
@@ -686,7 +723,7 @@ $(SIGNOFF_SUMMARY)/own-skew-%.status:
 
 # Each step runs even when an earlier one failed, so one run lists every
 # failure. A step whose input failed fails too.
-CI_STEPS = tools-present bench-part bench-top synth-part synth-top check-vt-part check-vt-top \
+CI_STEPS = tools-present test-top-chains bench-part bench-top synth-part synth-top check-vt-part check-vt-top \
            place-part check-placed-part check-logs-part check-floorplan-part \
            eq-part eq-top early-part early-top
 

@@ -735,22 +735,54 @@ func     core_clk 1.0 GHz, tim_clk       0          follow their enables
 shift    both at 100 MHz                 1          open through SE
 =======  ==============================  =========  =======================
 
-The scan chains are listed in the following table. Flip-flops are swapped to
-scan flip-flops and stitched by location by script after the floorplan and a
-first global placement. Once the clock tree is built, each chain is reordered
-so that the flip-flops of one clock leaf follow each other, with its ports,
-members and length kept; only the links between leaves then see the tree's
-skew. Synchronizer flip-flops are left off the chains. Until the chains are
-stitched, the RTL ties ``scan_out`` low. The narrowed revision keeps the
-base's order flop by flop.
+Flip-flops are swapped to scan flip-flops and stitched by location by script
+after the floorplan and a first global placement. The partition stitches its
+3,320 flip-flops into four chains of 830. The top holds 6,348 core_clk scan
+flip-flops and 9 synchronizer flip-flops, which are left off every chain. Its
+core_clk flip-flops are spread over all nineteen core_clk chains, so that
+the 19,628 core_clk flip-flops give chains of 1,033 or 1,034 and a pattern
+shifts in 1,034 cycles. Each partition chain gains a segment of 203 top
+flip-flops between the partition's ``scan_out`` pin and its ``scan_out``
+port, and chains 16 to 18 hold the rest. Until the chains are stitched, the
+RTL ties ``scan_out`` low.
 
-===============  =======================  ==========
-Chains           Ports                    Clock
-===============  =======================  ==========
-0 to 15          4p to 4p+3, partition p  core_clk
-16 to 18         top                      core_clk
-19               top                      tim_clk
-===============  =======================  ==========
+The segments are filled by location. The segments behind the west
+partitions take the channel flip-flops, whose ports lie beside the centre
+channel, and those behind the east partitions take the east column's, each
+group cut into bands by height in the order of the partition pins. What a
+segment still lacks is taken from the west column, nearest its port, over
+longer links that cross the partitions on M6 or M7 (the partition's
+abstract blocks M1 to M5). Chains 16 to 18 take the rest of the west column.
+Once the clock tree is built, each chain and segment is reordered so that
+the flip-flops of one clock leaf follow each other, from its input port or
+partition pin, with its ports, members and length kept; only the links
+between leaves then see the tree's skew. The narrowed revision keeps the
+base's chains flop by flop.
+
+No top flip-flop stands ahead of a partition. Each partition ``scan_in`` pin
+is driven from its ``scan_in`` port, as in the RTL, so the top's
+equivalence proof, which compares the partitions' inputs with ``scan_en``
+held at 0, sees them unchanged. A segment changes only what drives a
+``scan_out`` port, and the proof leaves the ``scan_out`` ports out, because
+the stitch inserts them. A top flip-flop on a partition input would instead
+put its functional state there and fail the proof. The chain tracer fails on
+a top flip-flop ahead of a partition.
+
+The scan chains are listed in the following table. The chain tracer holds
+each revision's routed netlists to it, and to the flip-flop counts of
+tests/cases/scan_chains.txt. Every scan flip-flop passes on its QN output,
+so a chain with an odd number of flip-flops returns its pattern inverted.
+
+===============  =======================  ==========  ==========================  =========
+Chains           Ports                    Clock       Flip-flops                  Inverting
+===============  =======================  ==========  ==========================  =========
+0 to 15          4p to 4p+3, partition p  core_clk    1,033: 830 of the           yes
+                                                      partition, then 203 of
+                                                      the top
+16, 17           top                      core_clk    1,033                       yes
+18               top                      core_clk    1,034                       no
+19               top                      tim_clk     9                           yes
+===============  =======================  ==========  ==========================  =========
 
 Each chain holds only flip-flops whose clock pin traces back to its own clock
 port, through buffers, inverters and clock gates, so no chain link crosses

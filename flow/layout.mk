@@ -241,7 +241,11 @@ TOP_PART_VIEWS     ?= $(PART_VIEWS)
 TOP_PART_GDS       ?= $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PART_GDS))
 TOP_PART_TIMING    =  $(TOP_LAYOUT)/part_timing
 TOP_PART_LIBS      =  $(TOP_PART_TIMING)/tfo_part_slow.lib $(TOP_PART_TIMING)/tfo_part_fast.lib
+# The partition's chain file sizes the top's scan segments. It follows the
+# partition views, which the floorplan stage already waits for.
+TOP_PART_CHAINS    =  $(PART_LAYOUT)/scan_chains.txt
 TOP_PART_SETTINGS  =  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) PART_TIMING=$(abspath $(TOP_PART_TIMING)) \
+                      PART_SCAN_CHAINS=$(abspath $(TOP_PART_CHAINS)) \
                       $(if $(TOP_PART_GDS),PART_GDS=$(abspath $(TOP_PART_GDS)))
 TOP_FINAL_DEF      =  $(TOP_LAYOUT)/tfo_top_final.def
 TOP_FINAL_GDS      =  $(TOP_RESULTS)/6_final.gds
@@ -288,7 +292,8 @@ $(TOP_LAYOUT)/floorplan.done: $(TOP_RESULTS)/1_2_yosys.v $(TOP_LAYOUT)/floorplan
 # ---- placement ----
 $(TOP_LAYOUT)/place.done: $(TOP_LAYOUT)/floorplan.done flow/tfo_top/post_global_place_skip_io.tcl \
                           flow/tfo_top/post_detail_place.tcl flow/scripts/repair_placed.tcl \
-                          flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl
+                          flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl \
+                          flow/tfo_top/scan_segments.tcl
 	@echo "layout: tfo_top scan chains, global and detailed placement"
 	@$(call restart_at,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(TOP_LAYOUT)/floorplan.done \
 	    flow/tfo_top/post_detail_place.tcl flow/scripts/repair_placed.tcl)
@@ -433,7 +438,8 @@ CHECK_FLOORPLAN_PART_ARGS = --def $(PART_PLACED_DEF) --floorplan $(PART_LAYOUT)/
     --settings flow/tfo_part/config.mk $(PART_LAYOUT)/floorplan/floorplan.mk --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(PART_MACRO_LEFS)
 CHECK_FLOORPLAN_TOP_ARGS = --def $(TOP_PLACED_DEF) --floorplan $(TOP_LAYOUT)/floorplan/floorplan.json \
     --settings flow/tfo_top/config.mk $(TOP_LAYOUT)/floorplan/floorplan.mk --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) \
-    $(TOP_MACRO_LEFS) $(TOP_PART_VIEWS)/tfo_part.lef --abstract $(TOP_PART_VIEWS)/tfo_part.lef
+    $(TOP_MACRO_LEFS) $(TOP_PART_VIEWS)/tfo_part.lef --abstract $(TOP_PART_VIEWS)/tfo_part.lef \
+    --part-chains $(TOP_PART_CHAINS)
 
 .PHONY: check-floorplan
 check-floorplan: $(PART_PLACED_DEF) $(TOP_PLACED_DEF) $(PART_VIEWS)/tfo_part.lef

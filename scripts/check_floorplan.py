@@ -363,7 +363,18 @@ def check_macros(checks, design, plan, library):
                       f"blocks reach x {reach:.2f} um, the narrowed die ends at {strip:.2f} um")
 
 
-def check_scan(checks, design, plan, library):
+def read_part_chains(path):
+    """Length and clock of each partition chain by its scan_out pin."""
+    chains = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 6 and words[0].startswith("chain"):
+                chains[words[2]] = (int(words[4]), words[3])
+    return chains
+
+
+def check_scan(checks, design, plan, library, part_chains=None):
     drivers = {}
     loads = {}
     for net, connections in design.nets.items():
@@ -409,13 +420,28 @@ def check_scan(checks, design, plan, library):
                     sinks.append((instance, pin, parity))
         return sinks, nets
 
+    # A segment of top flops may follow a partition's chain, from the
+    # partition's scan_out pin to a scan_out port; its chain counts the
+    # partition's flops too.
+    port_outputs = {pin_of[("PIN", name)] for name in design.pins
+                    if name.startswith("scan_out[") and ("PIN", name) in pin_of}
+    starts = [(chain_in, pin_of.get(("PIN", chain_in)), chain_out, clock, 0)
+              for chain_in, chain_out, clock in plan["scan_chains"]]
+    partitions = {entry["name"] for entry in plan.get("partitions", [])}
+    faults = []
+    for (instance, pin), net in sorted(pin_of.items()):
+        if instance not in partitions or not re.match(r"^scan_out\[\d+\]$", pin):
+            continue
+        if part_chains is None or pin not in part_chains:
+            faults.append(f"{instance}/{pin} starts a segment, and no partition chain file gives its length")
+            continue
+        length, clock = part_chains[pin]
+        starts.append((f"{instance}/{pin}", net, None, clock, length))
+
     seen = set()
     lengths = []
-    faults = []
-    for chain_in, chain_out, clock in plan["scan_chains"]:
-        net = pin_of.get(("PIN", chain_in))
+    for chain_in, net, chain_out, clock, length in starts:
         last = None
-        length = 0
         while net is not None:
             sinks, nets = through_buffers(net)
             nexts = [instance for instance, pin, parity in sinks if pin == "SI"]
@@ -436,9 +462,13 @@ def check_scan(checks, design, plan, library):
             length += 1
             last = flop
             net = pin_of.get((flop, "QN"))
-        end = pin_of.get(("PIN", chain_out))
-        if net is None or through_buffers(net)[1].get(end, 1) != 0:
-            faults.append(f"{chain_in} does not end on {chain_out}")
+        reached = through_buffers(net)[1] if net is not None else {}
+        if chain_out is None:
+            ends = [end for end in port_outputs if reached.get(end, 1) == 0]
+        else:
+            ends = [end for end in [pin_of.get(("PIN", chain_out))] if reached.get(end, 1) == 0]
+        if len(ends) != 1:
+            faults.append(f"{chain_in} does not end on {chain_out or 'one scan_out port'}")
         elif last in synchronizers:
             faults.append(f"{chain_in} ends on a synchronizer")
         lengths.append((clock, length))
@@ -453,7 +483,7 @@ def check_scan(checks, design, plan, library):
             spread_faults.append(f"{clock} {values}")
     stray_sync = [name for name in synchronizers if design.components[name][0].startswith("SDF")]
     passed = not faults and not missing and not spread_faults and not stray_sync and scan_flops
-    detail = f"{len(plan['scan_chains'])} chains, lengths {[l for _, l in lengths]}, {len(scan_flops)} scan flops"
+    detail = f"{len(starts)} chains, lengths {[l for _, l in lengths]}, {len(scan_flops)} scan flops"
     if missing:
         detail += f"; {len(missing)} off every chain, first {sorted(missing)[0]}"
     if faults:
@@ -519,9 +549,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--abstract", help="the partition's abstract LEF")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed")
+    parser.add_argument("--part-chains", help="the partition's chain file, for chains that pass a partition")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.floorplan] + args.settings + args.lef + ([args.abstract] if args.abstract else []):
+    for path in [args.def_file, args.floorplan] + args.settings + args.lef + ([args.abstract] if args.abstract else []) \
+            + ([args.part_chains] if args.part_chains else []):
         if not os.path.isfile(path):
             print(f"FAIL  inputs                 {path} is missing")
             print(f"FLOORPLAN FAIL: {path} is missing")
@@ -544,7 +576,7 @@ def main():
     check_keepouts(checks, design, plan, library)
     check_pins(checks, design, plan)
     check_macros(checks, design, plan, library)
-    check_scan(checks, design, plan, library)
+    check_scan(checks, design, plan, library, read_part_chains(args.part_chains) if args.part_chains else None)
     check_layers(checks, design, plan, settings, args.abstract, library)
 
     if checks.failures == 0:

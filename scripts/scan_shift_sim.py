@@ -38,10 +38,11 @@ def read_chains(path):
     columns, for example
 
         # chain   scan_in     scan_out     clock     length  inverted
-        chain0    scan_in[0]  scan_out[0]  core_clk  830     0
+        chain0    scan_in[0]  scan_out[0]  core_clk  1033    1
 
-    Other columns are ignored. inverted is 1 where scan_out gives the
-    complement of the bit shifted in."""
+    Other columns are ignored. length counts every flop from port to port,
+    a partition's and the top's after it alike, and inverted is 1 where
+    scan_out gives the complement of the bit shifted in."""
     with open(path, encoding="utf-8") as source:
         lines = [line.split() for line in source if line.strip()]
     if not lines or lines[0][0] != "#":
@@ -274,7 +275,8 @@ def main():
         for failure in failures:
             print(f"  {failure}")
         fail(f"{len(failures)} of {len(chains)} chains of {args.top} ({log_path})")
-    print(f"scan_shift_sim: PASS: {len(chains)} chains of {args.top}, {total} flops, "
+    longest = max(chain["length"] for chain in chains)
+    print(f"scan_shift_sim: PASS: {len(chains)} chains of {args.top}, {total} flops, longest {longest}, "
           f"each pattern back after its length ({log_path})")
 
 

@@ -309,7 +309,7 @@ class Connectivity:
     def trace(self, out_bit, chain_tables):
         """Path from a scan output port bit back to its scan input port bit."""
         path = {"scan_out": out_bit, "length": 0, "inverted": 0, "flops": [], "inverters": 0, "buffers": 0,
-                "through": [], "clocks": set()}
+                "through": [], "clocks": set(), "behind": 0}
         net = out_bit
         for _ in range(STEP_LIMIT):
             driver = self.driver(net)
@@ -350,6 +350,7 @@ class Connectivity:
                     fail(f"{self.module.name}: the chain file of {cell} has no chain on scan_out[{index}]")
                 path["length"] += chain["length"]
                 path["inverted"] ^= chain["inverted"]
+                path["behind"] = len(path["flops"])
                 path["through"].append((instance, chain))
                 path["clocks"].add(self.clock_root(self.pin_net(instance, chain["clock"])))
                 net = self.pin_net(instance, chain["scan_in"])
@@ -415,6 +416,58 @@ def check_against(level, traced, listed):
     return [f"{level} {listed['chain']} ({listed['scan_out']}) {text}" for text in problems]
 
 
+def read_table(path):
+    """The specification's chain table: chain, scan_out, clock, length and
+    top_flops of every chain at the top's ports."""
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+    with open(path, encoding="utf-8") as source:
+        lines = [line.split() for line in source if line.strip() and not line.startswith("##")]
+    if not lines or lines[0][0] != "#":
+        fail(f"{path}: the first line must name the columns")
+    columns = lines[0][1:]
+    for name in ("chain", "scan_out", "clock", "length", "top_flops"):
+        if name not in columns:
+            fail(f"{path}: no column {name}")
+    table = {}
+    for number, words in enumerate(lines[1:], 2):
+        if len(words) != len(columns):
+            fail(f"{path}:{number}: {len(words)} fields, {len(columns)} columns")
+        row = dict(zip(columns, words))
+        try:
+            row["length"] = int(row["length"])
+            row["top_flops"] = int(row["top_flops"])
+        except ValueError:
+            fail(f"{path}:{number}: length and top_flops must be whole numbers")
+        if row["scan_out"] in table:
+            fail(f"{path}:{number}: {row['scan_out']} listed twice")
+        table[row["scan_out"]] = row
+    if not table:
+        fail(f"{path}: no chains")
+    return table
+
+
+def against_table(rows, table, path):
+    """Differences between the traced chains and the specification's table."""
+    problems = []
+    traced = {row[2]: row for row in rows}
+    for scan_out, row in traced.items():
+        want = table.get(scan_out)
+        if want is None:
+            problems.append(f"{scan_out} is not in the chain table {path}")
+            continue
+        if row[3] != want["clock"]:
+            problems.append(f"{scan_out} shifts on {row[3]}, the table says {want['clock']}")
+        if int(row[4]) != want["length"]:
+            problems.append(f"{scan_out} holds {row[4]} flops, the table says {want['length']}")
+        if int(row[7]) != want["top_flops"]:
+            problems.append(f"{scan_out} holds {row[7]} top flops, the table says {want['top_flops']}")
+    for scan_out in table:
+        if scan_out not in traced:
+            problems.append(f"the chain table lists {scan_out}, which was not traced")
+    return problems
+
+
 #==============================================================================
 # Main
 #==============================================================================
@@ -428,6 +481,8 @@ def main():
     parser.add_argument("--part", default="tfo_part")
     parser.add_argument("--part-chains", required=True, help="chain file of the partition's stitch")
     parser.add_argument("--kit-cells", default=KIT_CELLS)
+    parser.add_argument("--expect", help="the specification's chain table, which every chain must match")
+    parser.add_argument("--members", help="file for the top flops of every chain in shift order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -473,8 +528,10 @@ def main():
 
     rows = []
     used = {}
+    members = {}
     for bit in sorted(scan_outs, key=index_of):
         traced = top_net.trace(bit, {args.part: part_chains})
+        members[bit] = traced["flops"]
         number = index_of(bit)
         if traced["scan_in"] in used:
             problems.append(f"{bit} and {used[traced['scan_in']]} both start at {traced['scan_in']}")
@@ -493,6 +550,20 @@ def main():
             if want != number:
                 problems.append(f"{bit} runs through {instance} {chain['chain']}, which belongs on port {want}")
             through = f"{instance}.{chain['chain']}"
+
+            # Top flops may only follow the partition. One ahead of it would
+            # put functional state on a partition input.
+            ahead = len(traced["flops"]) - traced["behind"]
+            if ahead:
+                problems.append(f"{bit} has {ahead} top flops ahead of {instance}, first {traced['flops'][0]}")
+            listed = next((row for row in top_chains if row["scan_out"] == bit), None)
+            if listed is None and traced["flops"]:
+                problems.append(f"{bit} has {len(traced['flops'])} top flops behind {instance} "
+                                f"and no row in the top's chain file")
+            elif listed is not None:
+                start = f"{instance}/{chain['scan_out']}"
+                segment = dict(traced, scan_in=start, length=len(traced["flops"]), inverted=listed["inverted"])
+                problems += check_against(args.top, segment, listed)
         else:
             listed = next((row for row in top_chains if row["scan_out"] == bit), None)
             if listed is None:
@@ -511,6 +582,23 @@ def main():
             print(f"  {problem}")
         fail(f"{len(problems)} disagreement(s) between the netlists and the chain files")
 
+    # the specification's table
+    if args.expect:
+        problems += against_table(rows, read_table(args.expect), args.expect)
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        fail(f"{len(problems)} difference(s) from the chain table {args.expect}")
+
+    # members, in shift order
+    if args.members:
+        with open(args.members, "w", encoding="utf-8") as output:
+            output.write(f"# Generated by scripts/top_chains.py from {os.path.abspath(args.top_netlist)}\n")
+            output.write("# chain position instance\n")
+            for bit in sorted(scan_outs, key=index_of):
+                for position, flop in enumerate(members[bit]):
+                    output.write(f"chain{index_of(bit)} {position} {plain(flop)}\n")
+
     # chain file
     widths = [max(len(column), *(len(row[index]) for row in rows)) for index, column in enumerate(COLUMNS)]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
@@ -521,8 +609,11 @@ def main():
         for row in rows:
             output.write("  " + "  ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip() + "\n")
     total = sum(int(row[4]) for row in rows)
-    print(f"top_chains: {len(rows)} chains of {args.top}, {total} flops, "
-          f"{sum(row[6] != 'top' for row in rows)} through {len(partitions)} partitions ({args.out})")
+    longest = max(int(row[4]) for row in rows)
+    checked = ", each as its table" if args.expect else ""
+    print(f"top_chains: PASS: {len(rows)} chains of {args.top}, {total} flops, "
+          f"{sum(row[6] != 'top' for row in rows)} through {len(partitions)} partitions, "
+          f"longest {longest}{checked} ({args.out})")
 
 
 if __name__ == "__main__":

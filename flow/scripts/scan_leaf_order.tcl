@@ -20,14 +20,16 @@ proc leaf_center {inst} {
 # Repeaters that the placement's repair may have put on a link: buffers and
 # inverter pairs.
 proc is_buffer {inst} {
-    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # The scan input reached from a net through repeaters: {SI_ITERM} or
-# {port BTERM} at the chain's end, or {} where the chain stops.
+# {port BTERM} at the chain's end, or {} where the chain stops. A flop's
+# output may also feed buffered logic, and a long link carries a string of
+# repeaters, so the search reaches far.
 proc next_stage {net out_name} {
     set queue [list $net]
-    for {set index 0} {$index < [llength $queue] && $index < 64} {incr index} {
+    for {set index 0} {$index < [llength $queue] && $index < 4096} {incr index} {
         set current [lindex $queue $index]
         foreach bterm [$current getBTerms] {
             if {[$bterm getName] eq $out_name} {
@@ -87,15 +89,41 @@ proc walk {entries x y} {
 }
 
 # ---- chains as stitched ----
-set chains {}
+# Segments of flops behind a block's chain start at the block's pin, and
+# only the chain file of the stitch names them.
+set starts {}
 foreach chain $::scan_chains {
     lassign $chain in_name out_name clock
     set in_term [$block findBTerm $in_name]
     if {$in_term eq "NULL" || [$in_term getNet] eq "NULL"} {
         error "scan_leaf_order: no net on $in_name"
     }
+    set box [[lindex [$in_term getBPins] 0] getBBox]
+    lappend starts [list $in_name $out_name $clock [$in_term getNet] $box]
+}
+set source [open $::env(SCAN_REPORT)]
+foreach line [split [read $source] "\n"] {
+    if {![regexp {^chain\d+\s+(\S+/\S+)\s+(\S+)\s+(\S+)\s} $line -> in_name out_name clock]} {
+        continue
+    }
+    set slash [string last / $in_name]
+    set inst [$block findInst [string range $in_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "scan_leaf_order: no instance for $in_name"
+    }
+    set pin [$inst findITerm [string range $in_name [expr {$slash + 1}] end]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "scan_leaf_order: no net on $in_name"
+    }
+    lappend starts [list $in_name $out_name $clock [$pin getNet] [$pin getBBox]]
+}
+close $source
+
+set chains {}
+foreach start $starts {
+    lassign $start in_name out_name clock in_net box
     set flops {}
-    set stage [next_stage [$in_term getNet] $out_name]
+    set stage [next_stage $in_net $out_name]
     if {[lindex $stage 0] ne "flop"} {
         error "scan_leaf_order: $in_name reaches no scan flop"
     }
@@ -116,7 +144,7 @@ foreach chain $::scan_chains {
     # way to it may also drive logic, so no cell's input is moved; the old
     # path is left to the clean-up below, which keeps it where it has loads.
     set tail [$block findBTerm $out_name]
-    lappend chains [list $in_name $out_name $clock $feed $flops $tail]
+    lappend chains [list $in_name $out_name $clock $feed $flops $tail $box]
 }
 
 # ---- order by leaf ----
@@ -129,7 +157,7 @@ set links_before 0
 set links_after 0
 set dangling {}
 foreach chain $chains {
-    lassign $chain in_name out_name clock feed flops tail
+    lassign $chain in_name out_name clock feed flops tail box
 
     set by_leaf [dict create]
     set previous_leaf ""
@@ -143,7 +171,6 @@ foreach chain $chains {
         dict lappend by_leaf [$leaf getName] [list $inst $x $y]
     }
 
-    set box [[lindex [[$block findBTerm $in_name] getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set centers [dict create]
@@ -204,7 +231,8 @@ foreach chain $chains {
     set length [llength $order]
     set first [[lindex $order 0 0] getName]
     set last [[lindex $order end 0] getName]
-    puts $report "chain$number $in_name $out_name $clock $length [expr {$length % 2}] $first $last"
+    set label [expr {[regexp {\[(\d+)\]$} $out_name -> index] ? "chain$index" : "chain$number"}]
+    puts $report "$label $in_name $out_name $clock $length [expr {$length % 2}] $first $last"
     incr number
 }
 close $report

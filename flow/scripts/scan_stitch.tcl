@@ -162,6 +162,15 @@ if {[llength $stray]} {
     error "scan_stitch: [llength $stray] scan flops reach no clock port, first [lindex $stray 0]"
 }
 
+# ---- segments behind partition chains ----
+# A level with hardened blocks names a script in SCAN_SEGMENTS_TCL that
+# links some of its flops behind the blocks' chains. It takes them out of
+# by_clock and leaves their lines for the chain file in ::scan_segment_rows.
+set ::scan_segment_rows {}
+if {[info exists ::env(SCAN_SEGMENTS_TCL)] && $::env(SCAN_SEGMENTS_TCL) ne ""} {
+    source $::env(SCAN_SEGMENTS_TCL)
+}
+
 # ---- chains ----
 # The chain file gives each chain's ports, length and whether scan_out shows
 # the complement of what was shifted in. Each SDFH stage passes on its QN, so
@@ -169,6 +178,10 @@ if {[llength $stray]} {
 set report [open $::env(SCAN_REPORT) w]
 puts $report "# chain scan_in scan_out clock length inverted first last"
 set stitched 0
+foreach row $::scan_segment_rows {
+    puts $report $row
+    incr stitched [lindex $row 4]
+}
 set number 0
 dict for {clock entries} $by_clock {
     set chains {}
@@ -237,7 +250,8 @@ dict for {clock entries} $by_clock {
         set first [[lindex $order 0 0] getName]
         set last [[lindex $order end 0] getName]
         set length [llength $order]
-        puts $report "chain$number $in $out $clock $length [expr {$length % 2}] $first $last"
+        set label [expr {[regexp {\[(\d+)\]$} $out -> index] ? "chain$index" : "chain$number"}]
+        puts $report "$label $in $out $clock $length [expr {$length % 2}] $first $last"
         incr number
         incr stitched [llength $order]
     }
@@ -245,4 +259,4 @@ dict for {clock entries} $by_clock {
 close $report
 
 global_connect
-puts "scan_stitch: $stitched flops on [llength $::scan_chains] chains"
+puts "scan_stitch: $stitched flops on [expr {[llength $::scan_chains] + [llength $::scan_segment_rows]}] chains"

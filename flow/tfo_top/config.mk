@@ -4,7 +4,8 @@
 # Read by the stock flow. flow/layout.mk passes LAYOUT_DIR (this level's build
 # folder), LAYOUT_NETLIST, LAYOUT_SDC, FLOW_DIR, PART_VIEWS (the partition's
 # abstract), PART_TIMING (its timing models as the tree is balanced against
-# them) and, once the partition is routed, PART_GDS.
+# them), PART_SCAN_CHAINS (its chain file) and, once the partition is
+# routed, PART_GDS.
 
 export FLOW_DIR LAYOUT_DIR PART_VIEWS PART_TIMING
 
@@ -60,6 +61,11 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY                 = 0.56
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/tfo_top/post_global_place_skip_io.tcl
 export SCAN_REPORT                   = $(LAYOUT_DIR)/scan_chains.txt
+# Each partition chain gains a segment of top flops behind the partition,
+# sized from the partition's chain file, which layout.mk passes as
+# PART_SCAN_CHAINS.
+export SCAN_SEGMENTS_TCL             = $(FLOW_DIR)/tfo_top/scan_segments.tcl
+export PART_SCAN_CHAINS
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tfo_top/post_detail_place.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
 # scan_order.tcl: trace the top's own scan chains in a database
 # -----------------------------------------------------------------------------
-# Follows each chain of SCAN_CHAINS from its input port, through buffers and
-# inverters, from each flop's QN to the next SI. Writes the chain file in the
+# Follows each chain of SCAN_CHAINS from its input port, or from the
+# partition pin that a segment follows, through buffers and inverters, from
+# each flop's QN to the next SI. Writes the chain file in the
 # stitch's format to SCAN_REPORT and every flop in order to SCAN_ORDER.
 
 read_db $::env(LAYOUT_ODB)
@@ -57,11 +58,17 @@ set order [open $::env(SCAN_ORDER) w]
 puts $report "# chain scan_in scan_out clock length inverted first last"
 foreach chain $chains {
     lassign $chain name in out clock
-    set bterm [$block findBTerm $in]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    set slash [string last / $in]
+    if {$slash < 0} {
+        set start [$block findBTerm $in]
+    } else {
+        set inst [$block findInst [string range $in 0 [expr {$slash - 1}]]]
+        set start [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $in [expr {$slash + 1}] end]]}]
+    }
+    if {$start eq "NULL" || [$start getNet] eq "NULL"} {
         error "scan_order: $name has no net on $in"
     }
-    set net [$bterm getNet]
+    set net [$start getNet]
     set members {}
     set seen [dict create]
     set inversions 0

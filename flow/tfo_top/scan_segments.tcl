@@ -52,7 +52,7 @@ foreach bterm [$block getBTerms] {
         error "scan_segments: the clock pin of [$inst getName] reaches no clock port"
     }
     lassign [port_location $block $name] port_x port_y
-    lappend segments [dict create port $name inst $inst pin $pin net $net clock $clock \
+    lappend segments [dict create port $name inst $inst pin $pin iterm $driver net $net clock $clock \
         pin_x $pin_x pin_y $pin_y port_x $port_x port_y $port_y part_length [dict get $part_lengths $pin]]
 }
 if {![llength $segments]} {
@@ -243,9 +243,20 @@ foreach segment $segments {
         lassign $entry item x y
     }
 
+    # The partition pin moves to a net of its own, and the net that bore the
+    # port's name goes: a net named like a port is that port in Verilog, and
+    # would then be driven twice.
     set bterm [$block findBTerm $port]
-    set previous [dict get $segment net]
+    set old [dict get $segment net]
+    set pin_iterm [dict get $segment iterm]
+    set link_name "[[dict get $segment inst] getName]_[string map {\[ _ \] {}} [dict get $segment pin]]_segment"
+    set previous [odb::dbNet_create $block $link_name]
+    $pin_iterm disconnect
+    $pin_iterm connect $previous
     $bterm disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
     foreach entry $order {
         set pin [[lindex $entry 0] findITerm SI]
         if {[$pin getNet] ne "NULL"} {

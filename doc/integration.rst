@@ -220,22 +220,31 @@ pads, those that lie wholly inside its die.
 ======
 
 The block has 20 scan chains, which shift at 100 MHz with ``scan_en`` high.
-Their lengths, traced from the base revision's routed netlists, are listed in
-the following table.
+Release 1.2 spreads the top's core_clk scan flip-flops over all nineteen
+core_clk chains: each partition chain passes its partition's 830
+flip-flops and then a segment of 203 top flip-flops before its
+``scan_out`` port. The chains of both revisions are the same and are listed
+in the following table, as traced from the routed netlists.
 
-==========  =========================  ==========  ===========  ===========
-Chains      Ports                      Clock       Flops        Inverting
-==========  =========================  ==========  ===========  ===========
-0 to 15     4p to 4p+3, partition p    core_clk    830 each     no
-16 to 18    top                        core_clk    2,116 each   no
-19          top                        tim_clk     9            yes
-==========  =========================  ==========  ===========  ===========
+==========  =========================  ==========  ===========================  ===========
+Chains      Ports                      Clock       Flip-flops                   Inverting
+==========  =========================  ==========  ===========================  ===========
+0 to 15     4p to 4p+3, partition p    core_clk    1,033: 830 in partition p,   yes
+                                                   then 203 of the top
+16, 17      top                        core_clk    1,033                        yes
+18          top                        core_clk    1,034                        no
+19          top                        tim_clk     9                            yes
+==========  =========================  ==========  ===========================  ===========
 
-The chains hold 19,637 flip-flops. Chain 19 returns its pattern inverted.
-Synchronizer flip-flops are on no chain. The base revision orders each top
-chain by clock leaf after its tree; the narrowed revision keeps the base's
-order flop by flop, so both take the same patterns. The shift simulation
-through every chain passed on both revisions (release run release_02).
+The chains hold 19,637 flip-flops, and a pattern shifts in 1,034 cycles
+instead of release 1.1's 2,116. A chain with an odd number of flip-flops
+returns its pattern inverted. Synchronizer flip-flops are on no chain. The
+chain membership and order changed from release 1.1, so scan patterns must
+be generated again with release 1.2's netlists; patterns of release 1.1 do
+not apply. The base revision orders each chain and segment by clock leaf
+after its tree, and the narrowed revision keeps the base's order flop by
+flop, so both revisions take the same patterns. Nothing at the ports
+changes, and the pin comparison against the base pin file still passes.
 
 9 Typical-only SRAM views
 =========================

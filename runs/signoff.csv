@@ -23,35 +23,35 @@ tfo_top,bench_latency_cycles,17
 tfo_top,bench_load_end_ns,19961
 tfo_top,bench_load_start_ns,11898
 tfo_top,bench_sustained_re_per_cycle,8
-tfo_top,cell_area_um2,4341.91
+tfo_top,cell_area_um2,4416.85
 tfo_top,core_area_um2,90710.9
 tfo_top,die_area_um2,93405.3
 tfo_top,excepted_endpoints,24
 tfo_top,exceptions,10
-tfo_top,hold_slack_ns,0.006449
+tfo_top,hold_slack_ns,0.011194
 tfo_top,max_delays_ns,1
 tfo_top,period_ns,1
 tfo_top,power_mw,162.765
-tfo_top,setup_slack_ns,0.080279
+tfo_top,setup_slack_ns,0.037506
 tfo_top,synth_cells,21164
 tfo_top,timed_endpoints,34557
-tfo_top,wire_length_um,378798
+tfo_top,wire_length_um,393752
 tfo_top_narrow,bench_idle_end_ns,33003
 tfo_top_narrow,bench_idle_start_ns,30003
 tfo_top_narrow,bench_latency_cycles,17
 tfo_top_narrow,bench_load_end_ns,19961
 tfo_top_narrow,bench_load_start_ns,11898
 tfo_top_narrow,bench_sustained_re_per_cycle,8
-tfo_top_narrow,cell_area_um2,4310.72
+tfo_top_narrow,cell_area_um2,4448.52
 tfo_top_narrow,core_area_um2,83371.9
 tfo_top_narrow,die_area_um2,85932.9
 tfo_top_narrow,excepted_endpoints,24
 tfo_top_narrow,exceptions,10
-tfo_top_narrow,hold_slack_ns,0.008206
+tfo_top_narrow,hold_slack_ns,0.01001
 tfo_top_narrow,max_delays_ns,1
 tfo_top_narrow,period_ns,1
 tfo_top_narrow,power_mw,161.734
-tfo_top_narrow,setup_slack_ns,0.049861
+tfo_top_narrow,setup_slack_ns,0.042603
 tfo_top_narrow,synth_cells,21164
 tfo_top_narrow,timed_endpoints,34557
-tfo_top_narrow,wire_length_um,303081
+tfo_top_narrow,wire_length_um,310289

@@ -71,6 +71,8 @@ narrow_05       tfo_top   f439bb5 (6)  recorded  +39.5 (5)  0         +4.7     0
 narrow_06       tfo_top   f439bb5 (6)  release   +39.5 (5)  0         +4.7     0         not  4,399       not read
 narrow_07       tfo_top   f439bb5 (6)  recorded  +49.9 (5)  0         +8.2     0         not  4,311       not read
 narrow_08       tfo_top   f439bb5 (6)  release   +49.9 (5)  0         +8.2     0         0    4,311       not read
+scan_balance_01 tfo_top   f439bb5 (6)  recorded  +37.5 (5)  0         +11.2    0         not  4,417       not read
+scan_balance_01 narrowed  f439bb5 (6)  recorded  +42.6 (5)  0         +10.0    0         not  4,449       not read
 ==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -177,3 +179,10 @@ release bars from a clean clone with an empty build folder
 (runs/release_03.rst): SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow,
 44 of 44 own-check and build items passing, record check passing on each
 level; make handoff wrote all three folders, the narrowed GDS rewritten.
+
+scan_baseline_01 measures the scan chains of release 1.1 on layouts
+rebuilt from commit 75d7d40, equal to release_03's, and makes no layout.
+scan_balance_01 (commits 0794682 and b1cbfe5) is the first layout of both
+tops with balanced chains, recorded by partial sign-off runs that renewed
+the setup, hold, area and wire figures in runs/signoff.csv; its DRC was
+not run.

@@ -31,7 +31,7 @@ tfo_top,exceptions,10
 tfo_top,hold_slack_ns,0.011194
 tfo_top,max_delays_ns,1
 tfo_top,period_ns,1
-tfo_top,power_mw,162.765
+tfo_top,power_mw,163.493
 tfo_top,setup_slack_ns,0.037506
 tfo_top,synth_cells,21164
 tfo_top,timed_endpoints,34557
@@ -50,7 +50,7 @@ tfo_top_narrow,exceptions,10
 tfo_top_narrow,hold_slack_ns,0.01001
 tfo_top_narrow,max_delays_ns,1
 tfo_top_narrow,period_ns,1
-tfo_top_narrow,power_mw,161.734
+tfo_top_narrow,power_mw,162.023
 tfo_top_narrow,setup_slack_ns,0.042603
 tfo_top_narrow,synth_cells,21164
 tfo_top_narrow,timed_endpoints,34557

@@ -14,66 +14,66 @@ and both corners on extracted parasitics, the global router's overflow and
 the count of DRC markers. Utilization is standard-cell area, taps included,
 over the rows, which the floorplan cuts around macros and their halos.
 
-==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
-Run             Level     RTL          Stage     WNS (ps)   TNS (ps)  Hold     Overflow  DRC  Area (um2)  Utilization
-==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
-place_part_01   tfo_part  cdc68d3 (1)  placed    +25.0      0         not run  not run   not  4,420       38.8 %
-place_part_02   tfo_part  cdc68d3 (1)  placed    +11.1      0         not run  not run   not  4,397       48.6 %
-place_top_01    tfo_top   cdc68d3 (1)  placed    -35.4      -35.4     not run  not run   not  4,241       22.7 %
-place_top_02    tfo_top   cdc68d3 (1)  placed    +26.8      0         not run  not run   not  4,261       21.4 %
-place_top_03    tfo_top   618e271 (2)  placed    -95.7      -558.7    not run  not run   not  4,262       21.4 %
-place_top_04    tfo_top   618e271 (2)  placed    +78.4      0         not run  not run   not  4,248       21.4 %
-place_part_03   tfo_part  9aa3f0a      placed    +31.9      0         not run  not run   not  4,363       48.3 %
-place_top_05    tfo_top   9aa3f0a      placed    +67.8      0         not run  not run   not  4,255       21.5 %
-part_full_01    tfo_part  a5b9dba      GDS       +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
-part_full_02    tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
-part_full_03    tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
-part_trial_02   tfo_part  a5b9dba (4)  sign-off  +24.2      0         +10.0    0         0    4,485       52.6 %
-top_full_01     tfo_top   9aa3f0a      GDS       +71.1 (5)  0         +5.9     0         0    5,495       27.8 %
-part_full_04    tfo_part  f439bb5      sign-off  +27.7      0         +10.4    0         0    4,472       52.6 %
-top_full_02     tfo_top   f439bb5      sign-off  +58.0 (5)  0         +7.6     0         0    5,360       24.4 %
-part_full_05    tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
-top_full_03     tfo_top   f439bb5      sign-off  +81.1 (5)  0         +7.0     0         0    5,391       24.5 %
-part_full_06    tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
-top_hold_01     tfo_top   f439bb5 (6)  slack     +50.1 (5)  0         +9.1     0         not  not run     not run
-top_hold_02     tfo_top   f439bb5 (6)  slack     +47.9 (5)  0         +8.3     0         not  not run     not run
-part_full_07    tfo_part  f439bb5 (6)  recorded  +25.6      0         +6.1     0         not  4,350       52.0 %
-top_full_04     tfo_top   f439bb5 (6)  recorded  +46.9 (5)  0         +2.3     0         not  4,498       21.5 %
-narrow_01       tfo_top   f439bb5 (6)  slack     +42.2 (5)  0         +8.1     0         not  4,433       20.9 %
-part_full_08    tfo_part  f439bb5 (6)  sign-off  +25.6      0         +6.1     0         0    4,350       52.0 %
-top_full_05     tfo_top   f439bb5 (6)  sign-off  +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
-part_full_09    tfo_part  f439bb5 (6)  release   +25.6      0         +6.1     0         0    4,350       52.0 %
-top_full_06     tfo_top   f439bb5 (6)  release   +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
-narrow_02       tfo_top   f439bb5 (6)  release   +42.2 (5)  0         +8.1     0         0    4,433       20.9 %
-clock_trial_1   tfo_top   f439bb5 (6)  GDS       +20.5 (7)  0         +2.7     0         0    not read    not read
-clock_trial_2   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
-clock_trial_3   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +10.0    0         0    not read    not read
-clock_trial_4   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.6     0         0    not read    not read
-clock_trial_5   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
-clock_trial_6   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
-clock_trial_7   tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
-part_full_10    tfo_part  f439bb5 (6)  sign-off  +20.9      0         +12.8    0         0    4,353       52.0 %
-top_full_07     tfo_top   f439bb5 (6)  sign-off  +44.5 (5)  0         +8.7     0         0    4,372       not read
-part_full_11    tfo_part  f439bb5 (6)  sign-off  +24.5      0         +8.3     0         0    4,344       51.9 %
-top_full_08     tfo_top   f439bb5 (6)  recorded  +80.3 (5)  0         +6.4     0         not  4,342       not read
-narrow_03       tfo_top   f439bb5 (6)  recorded  +79.5 (5)  0         +8.4     0         not  4,316       not read
-clock_trial_11  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +9.0     not read  not  not read    not read
-clock_trial_12  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
-clock_trial_13  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
-clock_trial_14  tfo_top   f439bb5 (6)  tree      not run    not run   not run  not run   not  not read    not read
-clock_trial_15  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
-clock_trial_16  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
-clock_trial_17  tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
-part_full_12    tfo_part  f439bb5 (6)  release   +24.5      0         +8.3     0         0    4,344       51.9 %
-top_full_09     tfo_top   f439bb5 (6)  release   +80.3 (5)  0         +6.4     0         0    4,342       not read
-narrow_04       tfo_top   f439bb5 (6)  release   +79.5 (5)  0         +8.4     0         0    4,316       not read
-narrow_05       tfo_top   f439bb5 (6)  recorded  +39.5 (5)  0         +4.7     0         not  4,399       not read
-narrow_06       tfo_top   f439bb5 (6)  release   +39.5 (5)  0         +4.7     0         not  4,399       not read
-narrow_07       tfo_top   f439bb5 (6)  recorded  +49.9 (5)  0         +8.2     0         not  4,311       not read
-narrow_08       tfo_top   f439bb5 (6)  release   +49.9 (5)  0         +8.2     0         0    4,311       not read
-scan_balance_01 tfo_top   f439bb5 (6)  recorded  +37.5 (5)  0         +11.2    0         not  4,417       not read
-scan_balance_01 narrowed  f439bb5 (6)  recorded  +42.6 (5)  0         +10.0    0         not  4,449       not read
-==============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+===============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+Run              Level     RTL          Stage     WNS (ps)   TNS (ps)  Hold     Overflow  DRC  Area (um2)  Utilization
+===============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
+place_part_01    tfo_part  cdc68d3 (1)  placed    +25.0      0         not run  not run   not  4,420       38.8 %
+place_part_02    tfo_part  cdc68d3 (1)  placed    +11.1      0         not run  not run   not  4,397       48.6 %
+place_top_01     tfo_top   cdc68d3 (1)  placed    -35.4      -35.4     not run  not run   not  4,241       22.7 %
+place_top_02     tfo_top   cdc68d3 (1)  placed    +26.8      0         not run  not run   not  4,261       21.4 %
+place_top_03     tfo_top   618e271 (2)  placed    -95.7      -558.7    not run  not run   not  4,262       21.4 %
+place_top_04     tfo_top   618e271 (2)  placed    +78.4      0         not run  not run   not  4,248       21.4 %
+place_part_03    tfo_part  9aa3f0a      placed    +31.9      0         not run  not run   not  4,363       48.3 %
+place_top_05     tfo_top   9aa3f0a      placed    +67.8      0         not run  not run   not  4,255       21.5 %
+part_full_01     tfo_part  a5b9dba      GDS       +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_full_02     tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_full_03     tfo_part  a5b9dba      sign-off  +26.3      0         +10.4    0 (3)     0    4,501       49.8 %
+part_trial_02    tfo_part  a5b9dba (4)  sign-off  +24.2      0         +10.0    0         0    4,485       52.6 %
+top_full_01      tfo_top   9aa3f0a      GDS       +71.1 (5)  0         +5.9     0         0    5,495       27.8 %
+part_full_04     tfo_part  f439bb5      sign-off  +27.7      0         +10.4    0         0    4,472       52.6 %
+top_full_02      tfo_top   f439bb5      sign-off  +58.0 (5)  0         +7.6     0         0    5,360       24.4 %
+part_full_05     tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
+top_full_03      tfo_top   f439bb5      sign-off  +81.1 (5)  0         +7.0     0         0    5,391       24.5 %
+part_full_06     tfo_part  f439bb5      sign-off  +27.9      0         +8.6     0         0    4,447       52.3 %
+top_hold_01      tfo_top   f439bb5 (6)  slack     +50.1 (5)  0         +9.1     0         not  not run     not run
+top_hold_02      tfo_top   f439bb5 (6)  slack     +47.9 (5)  0         +8.3     0         not  not run     not run
+part_full_07     tfo_part  f439bb5 (6)  recorded  +25.6      0         +6.1     0         not  4,350       52.0 %
+top_full_04      tfo_top   f439bb5 (6)  recorded  +46.9 (5)  0         +2.3     0         not  4,498       21.5 %
+narrow_01        tfo_top   f439bb5 (6)  slack     +42.2 (5)  0         +8.1     0         not  4,433       20.9 %
+part_full_08     tfo_part  f439bb5 (6)  sign-off  +25.6      0         +6.1     0         0    4,350       52.0 %
+top_full_05      tfo_top   f439bb5 (6)  sign-off  +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
+part_full_09     tfo_part  f439bb5 (6)  release   +25.6      0         +6.1     0         0    4,350       52.0 %
+top_full_06      tfo_top   f439bb5 (6)  release   +46.9 (5)  0         +2.3     0         0    4,498       21.5 %
+narrow_02        tfo_top   f439bb5 (6)  release   +42.2 (5)  0         +8.1     0         0    4,433       20.9 %
+clock_trial_1    tfo_top   f439bb5 (6)  GDS       +20.5 (7)  0         +2.7     0         0    not read    not read
+clock_trial_2    tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
+clock_trial_3    tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +10.0    0         0    not read    not read
+clock_trial_4    tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.6     0         0    not read    not read
+clock_trial_5    tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
+clock_trial_6    tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +12.5    0         0    not read    not read
+clock_trial_7    tfo_top   f439bb5 (6)  GDS       +15.0 (7)  0         +9.4     0         0    not read    not read
+part_full_10     tfo_part  f439bb5 (6)  sign-off  +20.9      0         +12.8    0         0    4,353       52.0 %
+top_full_07      tfo_top   f439bb5 (6)  sign-off  +44.5 (5)  0         +8.7     0         0    4,372       not read
+part_full_11     tfo_part  f439bb5 (6)  sign-off  +24.5      0         +8.3     0         0    4,344       51.9 %
+top_full_08      tfo_top   f439bb5 (6)  recorded  +80.3 (5)  0         +6.4     0         not  4,342       not read
+narrow_03        tfo_top   f439bb5 (6)  recorded  +79.5 (5)  0         +8.4     0         not  4,316       not read
+clock_trial_11   tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +9.0     not read  not  not read    not read
+clock_trial_12   tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_13   tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_14   tfo_top   f439bb5 (6)  tree      not run    not run   not run  not run   not  not read    not read
+clock_trial_15   tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_16   tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+clock_trial_17   tfo_top   f439bb5 (6)  GDS       +13.1 (7)  0         +10.2    not read  not  not read    not read
+part_full_12     tfo_part  f439bb5 (6)  release   +24.5      0         +8.3     0         0    4,344       51.9 %
+top_full_09      tfo_top   f439bb5 (6)  release   +80.3 (5)  0         +6.4     0         0    4,342       not read
+narrow_04        tfo_top   f439bb5 (6)  release   +79.5 (5)  0         +8.4     0         0    4,316       not read
+narrow_05        tfo_top   f439bb5 (6)  recorded  +39.5 (5)  0         +4.7     0         not  4,399       not read
+narrow_06        tfo_top   f439bb5 (6)  release   +39.5 (5)  0         +4.7     0         not  4,399       not read
+narrow_07        tfo_top   f439bb5 (6)  recorded  +49.9 (5)  0         +8.2     0         not  4,311       not read
+narrow_08        tfo_top   f439bb5 (6)  release   +49.9 (5)  0         +8.2     0         0    4,311       not read
+scan_balance_01  tfo_top   f439bb5 (6)  recorded  +37.5 (5)  0         +11.2    0         not  4,417       not read
+scan_balance_01  narrowed  f439bb5 (6)  recorded  +42.6 (5)  0         +10.0    0         not  4,449       not read
+===============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
 618e271, with RTL changes not yet committed. The partition's is that of the
@@ -186,3 +186,13 @@ scan_balance_01 (commits 0794682 and b1cbfe5) is the first layout of both
 tops with balanced chains, recorded by partial sign-off runs that renewed
 the setup, hold, area and wire figures in runs/signoff.csv; its DRC was
 not run.
+
+release_04 (commit 7935e30): one make signoff of all three levels with the
+release bars from a clean clone with an empty build folder
+(runs/release_04.rst): SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow,
+44 of 44 own-check and build items passing, record check passing on each
+level. The partition rebuilt release 1.1's byte for byte, its GDS equal by
+XOR, and the tops rebuilt scan_balance_01's figures, so the table has no
+row for it. make handoff wrote all three folders, and each hand-off GDS
+equals the one that its run judged. The power check of each top then ran
+alone with ``--record`` and renewed the power rows of runs/signoff.csv.

@@ -9,16 +9,17 @@ Hornworm-TFO design review
 
 The faults found in the design reviews are listed in the following table, one
 row per finding. Rows DR-1 to DR-10 come from the review of the plan, rows
-R2-1 to R2-6 from the review of the plan as fixed, rows NR-1 to NR-4 from
-the review of the plan for the narrowed revision, and rows CR-1 to CR-4 from
-the review of the plan for release 1.1's core_clk structure. Each row gives the failing
-case, its severity, the fix and the test or run that covers it. A row stays
-open until its run has landed and passes. A row marked as passing on the RTL
-has its bench run passing in simulation of the RTL. In the release run
-(release_01, commit 6f766aa) the sign-off command's gatesim check also ran
-all twelve bench runs on the top's synthesized and routed netlists of both
-revisions, each from four starting register states (three seeds and all
-ones), and all passed. Section numbers refer to the documents Hornworm-TFO
+R2-1 to R2-6 from the review of the plan as fixed, rows NR-1 to NR-4 from the
+review of the plan for the narrowed revision, rows CR-1 to CR-4 from the
+review of the plan for release 1.1's core_clk structure, and rows SR-1 to SR-5
+from the review of the plan for release 1.2's scan chains. Each row gives the
+failing case, its severity, the fix and the test or run that covers it. A row
+stays open until its run has landed and passes. A row marked as passing on the
+RTL has its bench run passing in simulation of the RTL. In the release run
+(release_01, commit 6f766aa) the sign-off command's gatesim check also ran all
+twelve bench runs on the top's synthesized and routed netlists of both
+revisions, each from four starting register states (three seeds and all ones),
+and all passed. Section numbers refer to the documents Hornworm-TFO
 specification and Hornworm-TFO interface.
 
 .. list-table::
@@ -372,6 +373,99 @@ specification and Hornworm-TFO interface.
        -17.3 to +21.6 ps of the mean, but the base top's east output
        registers lie up to 29.0 ps before it at SS, over the 25 ps of the
        fix. Trial 16 held them within 17.7 ps on both tops.
+   * - SR-1
+     - In release 1.1 the partition pin ``u_part_0/scan_in[0]`` is the port
+       ``scan_in[0]`` in both the RTL and the netlist. A segment of
+       west-column flip-flops placed ahead of the partition drives that pin
+       from its last flip-flop, which holds functional state while
+       ``scan_en`` is 0. The equivalence proof compares the partitions'
+       inputs and finds the port's 1 against the flip-flop's 0. Gating the
+       link with ``scan_en`` gives 0, which still differs. Every partition
+       ``scan_in`` pin fed from a segment fails in the same way.
+     - high
+     - Segments stand only between a partition's ``scan_out`` pin and its
+       chain's ``scan_out`` port. The partitions' ``scan_in`` pins stay
+       driven straight from their ports, and the rewired ``scan_out`` ports
+       are among the inserted ports that the proof does not compare with
+       ``scan_en`` held at 0.
+     - The sign-off command's ``equiv`` and ``rtl`` checks of both tops, and
+       the scan shift simulation through every chain, in the release run of
+       1.2.
+     - closed in release 1.2 (run release_04): ``equiv`` and ``rtl`` pass on
+       both tops with ``scan_en`` at 0 and the 20 scan_out ports left out,
+       and the scan shift simulation passes on both revisions (20 chains,
+       19,637 flip-flops, longest 1,034).
+   * - SR-2
+     - The plan spread the top's 6,357 core_clk registers over the chains,
+       but the top's chains hold 3 × 2,116 = 6,348. The other 9 are
+       synchronizer stages, which stay off the chains. A stitch that takes
+       all 6,357 puts a scan multiplexer between synchronizer stages.
+     - low
+     - The top has 6,348 scan flip-flops. The stitch script picks members by
+       query and leaves the synchronizer wrappers out, so the 19,628
+       core_clk scan flip-flops come to about 1,033 on each of the 19
+       chains.
+     - The sign-off command's ``crossings`` check and the count of each
+       chain from the chain trace, in the release run of 1.2.
+     - closed in release 1.2 (run release_04): ``crossings`` passes on both
+       tops, and the chain trace counts 6,357 top scan flip-flops, 6,348 of
+       core_clk on chains 0 to 18 (1,033 or 1,034 flip-flops each) and the 9
+       of chain 19 (tim_clk); no flip-flop of a synchronizer instance is in the
+       trace's member list of either top.
+   * - SR-3
+     - The plan kept top nets off the partitions on M1 to M3 only. The
+       partition's abstract blocks M1 to M5, and its M5 straps are supply
+       pins, so a link from the centre channel to the east column across
+       ``u_part_1`` on M4 or M5 would short to them, and a layer check
+       written from the plan would pass it.
+     - low
+     - No top net runs over a partition below M6. A link that crosses a
+       partition uses M6 east to west or M7 north to south.
+     - The sign-off command's ``drc`` and ``lvs`` checks of both tops, and
+       the floorplan check of routing layers, in the release run of 1.2.
+     - closed in release 1.2 (run release_04): ``drc``, ``lvs`` and
+       ``routing`` pass on both tops, and the own floorplan check passes on
+       both (12 and 11 checks).
+   * - SR-4
+     - The pin of chain 4 on its partition and the port ``scan_out[4]`` both
+       lie near x = 296 µm. With its segment drawn from the centre channel
+       and the east column, either the first or the last link runs at least
+       86 µm, and the chain crosses its partition twice.
+     - low
+     - The west partitions' ``scan_out`` ports lie at x = 158 to 190 µm,
+       beside the centre channel, so their segments take channel repeater
+       flip-flops. The east partitions' segments take east-column
+       flip-flops. The stitch counts them by query in the top's first
+       placement (release 1.1's counts are in scan_baseline_01), and any
+       balance is made up from the west column with longer links on M6 or
+       M7.
+     - The top's total scan wire against release 1.1's, in the release
+       record of 1.2.
+     - closed in release 1.2 (run release_04): the west partitions'
+       segments hold 449 / 453 centre-channel flip-flops and the east
+       partitions' 1,038 east-column ones (base / narrowed); links between
+       top flip-flops are 18,731 / 19,511 µm against 14,157 / 17,423 µm in
+       release 1.1, and the scan-only wire 3,079 / 3,474 µm against 2,037 /
+       2,465 µm. The rise and its cause are reported in runs/release_04.rst,
+       section 4.
+   * - SR-5
+     - The plan asked for the partition's files unchanged and every figure
+       unchanged or better. The partition's GDS carries its write time, so
+       its bytes differ from release 1.1's with no shape moved. The top is
+       placed, clocked, repaired and routed again after stitching, so a
+       figure that moves by 1 ps fails the aim while every limit passes.
+     - low
+     - The partition's netlist, DEF and parasitics must match release 1.1's
+       byte for byte, and its GDS must match by an XOR of every layer.
+       Release 1.2 meets every locked limit, every target and release 1.1's
+       release bars, and its figures are reported against release 1.1's with
+       the cause of any that worsens.
+     - The comparison of the partition's files with release 1.1's in the
+       release record of 1.2, and the release run of 1.2.
+     - closed in release 1.2 (run release_04): the partition's netlist,
+       DEF, parasitics, database, chain file and views equal release 1.1's
+       byte for byte, its GDS equals by an XOR of 33 layers, and all three
+       runs pass with the release bars and the record check.
 
 
 The testbench has twelve runs: ``workload``, ``carriers``, ``reset_core``,

@@ -82,43 +82,47 @@ the outcome at the ports in the interface specification, section 8.
 
 In release 1.0 the core_clk tree of the base top had a latency of 474.0 ps
 at SS, and the narrowed top's 435.4 ps (runs top_full_06 and narrow_02). In
-release 1.1 the skew across both levels is 57.0 ps at SS and 42.7 ps at FF
-in the base revision and 47.4 ps and 36.2 ps in the narrowed one, against
-the specification's 100 ps (release run release_02).
+release 1.1 the skew across both levels was 57.0 ps at SS and 42.7 ps at FF
+in the base revision and 47.4 ps and 36.2 ps in the narrowed one (release
+run release_02). In release 1.2 it is 47.1 ps and 45.0 ps in the base
+revision and 46.1 ps and 36.5 ps in the narrowed one, against the
+specification's 100 ps (release run release_04).
 
-Release 1.1 changes the core_clk latency, which is the reference of every
-port budget (section 4), so the chip's clock tree must be balanced to the new
-figures, and chip timing must be run again with release 1.1's views. The
-mean register arrival of release 1.1 (run release_02: the base top at
-commit f0dc248, the narrowed top at commit a7699be) is given against
-release 1.0's in the following table, in ps, as the sign-off command reads
-it with the partitions' timing models.
+Release 1.1 changed the core_clk latency, which is the reference of every
+port budget (section 4), and release 1.2 moves it again by a few
+picoseconds, because the top is placed, clocked and routed again after its
+scan chains are stitched. The chip's clock tree must be balanced to release
+1.2's figures, and chip timing must be run again with release 1.2's views.
+The mean register arrival of each release is given in the following table,
+in ps, as the sign-off command reads it with the partitions' timing models
+(release 1.0: top_full_06 and narrow_02; release 1.1: release_02; release
+1.2: the release run release_04).
 
 ==========  ======================  ======================  ======================
-Revision    SS, 1.0 and 1.1         TT, 1.0 and 1.1         FF, 1.0 and 1.1
+Revision    SS, 1.0, 1.1 and 1.2    TT, 1.0, 1.1 and 1.2    FF, 1.0, 1.1 and 1.2
 ==========  ======================  ======================  ======================
-Base        474.0, 365.3            344.8, 283.5            270.0, 240.2
-Narrowed    435.4, 368.7            313.4, 289.1            243.7, 247.3
+Base        474.0, 365.3, 362.2     344.8, 283.5, 281.2     270.0, 240.2, 238.4
+Narrowed    435.4, 368.7, 378.8     313.4, 289.1, 293.8     243.7, 247.3, 248.7
 ==========  ======================  ======================  ======================
 
-The hand-off timing models of release 1.1 carry these figures: at each
+The hand-off timing models of release 1.2 carry these figures: at each
 corner the core_clk clock tree path of each top's model, from its minimum to
 its maximum at the lowest input slew, and the mean early and late register
 arrival that each hand-off folder holds beside the model
 (``tfo_top_CORNER_clock.txt``), enclose the mean arrival of the table. The
 figures of both are given in the following table, in ps, as read from the
-hand-off folders that ``make handoff`` wrote from the layouts of run
-release_02.
+hand-off folders that ``make handoff`` wrote from the layouts of the release
+run release_04.
 
 ==========  ======  ===========================  ===============================
 Revision    Corner  Model clock tree path        Early and late register mean
 ==========  ======  ===========================  ===============================
-Base        SS      315.4 to 386.5               322.8 and 372.8
-Base        TT      251.2 to 305.6               251.9 and 289.9
-Base        FF      212.4 to 263.2               214.6 and 246.2
-Narrowed    SS      289.3 to 387.1               326.6 and 378.1
-Narrowed    TT      229.1 to 304.6               257.6 and 297.3
-Narrowed    FF      197.8 to 261.9               221.4 and 254.9
+Base        SS      319.8 to 377.9               321.3 and 371.3
+Base        TT      246.6 to 299.9               251.0 and 289.1
+Base        FF      207.5 to 259.1               213.9 and 245.7
+Narrowed    SS      340.4 to 400.2               335.9 and 387.8
+Narrowed    TT      265.0 to 313.1               261.9 and 301.2
+Narrowed    FF      222.4 to 267.0               222.8 and 255.4
 ==========  ======  ===========================  ===============================
 
 4 Port budgets
@@ -204,15 +208,15 @@ listed in the following table, because their drops add.
 Level        Share    Base revision    Narrowed revision
 ===========  =======  ===============  ================================
 Partition    0.5%     0.42%            the same partition
-Top          2.5%     2.19%            2.20%
-Total        3.0%     2.61%            2.62%
+Top          2.5%     2.20%            2.20%
+Total        3.0%     2.62%            2.62%
 ===========  =======  ===============  ================================
 
-The figures are from the release run of release 1.1 (runs/release_02.rst):
-the partition's from part_full_12, the base top's from top_full_09 and the
-narrowed top's from narrow_08, each top drawing every partition's power of
-part_full_12 at its M5 supply pins. The loaded power of the base top is
-162.8 mW and of the narrowed top 161.7 mW, with 32.0 mW in each partition.
+The figures are from the release run of release 1.2 (runs/release_04.rst),
+each the worse of the two rails (partition 0.420%, base top 2.195%,
+narrowed top 2.200%), each top drawing every partition's power of the
+partition's run at its M5 supply pins. The loaded power of the base top is
+163.5 mW and of the narrowed top 162.0 mW, with 32.0 mW in each partition.
 The narrowed top is fed from 35 of the base's 40 VDD pads and all 35 VSS
 pads, those that lie wholly inside its die.
 
@@ -252,23 +256,23 @@ changes, and the pin comparison against the base pin file still passes.
 The SRAM macros have typical views only, and the constraints derate their
 delays by 10% both ways. The following figures rest on them and are
 estimates: every slack through an SRAM at SS or FF, the loaded power, the
-idle-power ratios of 7.37% and 7.36% (release run release_02), and the IR
+idle-power ratios of 7.99% and 7.30% (release run release_04), and the IR
 drop of section 7.
 
 10 Open items
 =============
 
-Both revisions are signed off at release 1.1 (runs/release_03.rst): one
-make signoff from a clean clone of commit 75d7d40 with an empty build
+Both revisions are signed off at release 1.2 (runs/release_04.rst): one
+make signoff from a clean clone of commit 7935e30 with an empty build
 folder ended in SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow with
 the sign-off command's release bars, and every own check passing on both
-revisions. No sign-off item is open. The narrowed top's hand-off GDS was
-written again by make handoff after its run and differs in its bytes from
-the judged file (runs/release_03.rst, section 2). Release 1.0 (runs/release_01.rst, commit 6f766aa)
-stays reproducible from its commit; its views are replaced by release
-1.1's.
-Both revisions carry the following open points, none of which a sign-off
-item judges:
+revisions. No sign-off item is open. ``make handoff`` then copied the files that the runs
+judged, and each level's hand-off GDS equals the GDS whose SHA-256 its
+sign-off report gives. Release 1.1 (runs/release_03.rst, commit 75d7d40)
+and release 1.0 (runs/release_01.rst, commit 6f766aa) stay reproducible
+from their commits; their views are replaced by release 1.2's. Both
+revisions carry the following open points, none of which a sign-off item
+judges:
 
 - one parasitic extraction serves all three corners (section 2)
 - the constraint files depend on a procedure of the sign-off installation
@@ -276,9 +280,9 @@ item judges:
 - figures through the SRAMs are estimates (section 9)
 - the aims of release 1.1 that the README lists as missed (latest
   register of the narrowed top, the partition's insertion, hold buffers of
-  the register class on the base top and from a partition on the narrowed
-  top, the port registers' 25 ps and the clock network's power); the
-  top's hold slack at FF is +6.4 ps (base) and +8.2 ps (narrowed) by
-  the partition's model and +9.2 and +8.6 ps flat
+  the register class and from a partition, the port registers' 25 ps on
+  the base top and the clock network's power); the top's hold slack at FF
+  is +11.2 ps (base) and +10.0 ps (narrowed) by the partition's model and
+  +6.3 and +10.2 ps flat
 - the power figures come from runs without cell delays, and the DRC deck
   ran on samples of windows, as the sign-off command draws them

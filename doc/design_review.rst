@@ -425,7 +425,9 @@ specification and Hornworm-TFO interface.
        the floorplan check of routing layers, in the release run of 1.2.
      - closed in release 1.2 (run release_04): ``drc``, ``lvs`` and
        ``routing`` pass on both tops, and the own floorplan check passes on
-       both (12 and 11 checks).
+       both (12 and 11 checks). The floorplan check's test of routed top
+       wires over the partitions, added after the release run and run on its
+       layouts, finds none on M1 to M5 on either top (runs/part_wires_01.rst).
    * - SR-4
      - The pin of chain 4 on its partition and the port ``scan_out[4]`` both
        lie near x = 296 µm. With its segment drawn from the centre channel

@@ -995,7 +995,9 @@ this table, and the narrowed die of section 11.5 is derived from it.
 
 Partitions route on M1 to M5. The partition abstract blocks M1 to M5, so the
 top crosses the partitions on M6 (east-west) and M7 (north-south), and no bus
-runs along a channel. The routing demand on the crossing layers is listed in
+runs along a channel. On a routed top, the floorplan check holds every routed
+piece of a top net on M1 to M5 out of each partition's box, but for the
+depth of the partition's signal pins and 0.1 µm. The routing demand on the crossing layers is listed in
 the following table. The M6 pitch is 0.064 µm, so a partition row of 106 µm
 offers 1,656 tracks before the supply straps, of which the budget keeps at
 least three quarters for signals.

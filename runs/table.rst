@@ -196,3 +196,7 @@ XOR, and the tops rebuilt scan_balance_01's figures, so the table has no
 row for it. make handoff wrote all three folders, and each hand-off GDS
 equals the one that its run judged. The power check of each top then ran
 alone with ``--record`` and renewed the power rows of runs/signoff.csv.
+
+part_wires_01 adds the floorplan check's test of the top's routed wires over
+the partitions, and runs it on release_04's layouts (both pass) and on a
+DEF with one wire on M4 or M5 over a partition (fails). It makes no layout.

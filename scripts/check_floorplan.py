@@ -5,7 +5,8 @@
 """Holds a placed or routed DEF and the flow's settings to the floorplan.
 
 Checks outline, utilization, keep-outs, pin sides and order, macro
-orientation, scan chains, the scan enable tree and routing layers. Prints
+orientation, scan chains, the scan enable tree, routing layers and, on a
+routed top, the top's wires over its partitions. Prints
 one line per check and ends with FLOORPLAN PASS or FLOORPLAN FAIL (exit 1).
 """
 import argparse
@@ -44,6 +45,7 @@ class Design:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.wires = []
         self.special_layers = set()
 
 
@@ -105,10 +107,37 @@ def read_def(path):
         # Connections stand before the first property; routing points follow it
         head = statement.split(" + ", 1)[0]
         design.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", head)]
+        design.wires.extend((name, layer, box) for layer, box in wire_boxes(statement, scale))
 
     section = section_text(text, "SPECIALNETS")
     design.special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section))
     return design
+
+
+def wire_boxes(statement, scale):
+    """Each routed piece of a net as its layer and the box of its points.
+
+    A piece is 'ROUTED LAYER' or 'NEW LAYER' and its points, where '*' repeats
+    the coordinate before; a single point is a via's landing on that layer.
+    """
+    pieces = []
+    for match in re.finditer(r"(?:ROUTED|NEW) (\S+)((?: (?:MASK \d+|TAPER|TAPERRULE \S+|STYLE \d+))*)"
+                             r"((?: \( [^()]* \))+)", statement):
+        layer = match.group(1)
+        xs, ys = [], []
+        x = y = None
+        for point in re.findall(r"\( ([^()]*) \)", match.group(3)):
+            words = point.split()
+            if len(words) < 2:
+                raise SystemExit(f"check_floorplan: cannot read the routing point '( {point} )'")
+            x = x if words[0] == "*" else int(words[0]) / scale
+            y = y if words[1] == "*" else int(words[1]) / scale
+            if x is None or y is None:
+                raise SystemExit(f"check_floorplan: a routing point repeats a coordinate before any: '( {point} )'")
+            xs.append(x)
+            ys.append(y)
+        pieces.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+    return pieces
 
 
 def section_text(text, name):
@@ -538,6 +567,61 @@ def check_layers(checks, design, plan, settings, abstract, library):
                   + (f"; {faults[0]}" if faults else ""))
 
 
+def check_wires_over_blocks(checks, design, abstract):
+    """No top wire on a layer that the partition's abstract blocks enters it.
+
+    The abstract blocks every layer up to its top one over the whole block,
+    but for the open supply straps on that top layer, so a top wire there
+    would short to the partition or its straps. A wire may enter a block only
+    as deep as the block's deepest signal pin reaches from its edge, plus a
+    tenth of a micron.
+    """
+    with open(abstract) as handle:
+        text = handle.read()
+    name = re.search(r"^\s*MACRO (\S+)", text, re.M)
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.S | re.M)
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    if not (name and obstruction and size):
+        checks.report("wires over blocks", False, f"{abstract} has no MACRO, SIZE or OBS to read")
+        return
+    blocked = set(re.findall(r"LAYER (\S+) ;", obstruction.group(1)))
+    width, height = float(size.group(1)), float(size.group(2))
+    depth = 0.0
+    for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.S | re.M):
+        if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+            continue
+        for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin.group(2)):
+            x1, y1, x2, y2 = (float(v) for v in rect)
+            depth = max(depth, min(x2, y2, width - x1, height - y1))
+    margin = depth + 0.1
+    blocks = []
+    for instance, (master, location) in design.components.items():
+        if master != name.group(1) or location is None:
+            continue
+        x, y, orient = location
+        w, h = (height, width) if ORIENT_DEF.get(orient, "R0") in ("R90", "R270", "MXR90", "MYR90") else (width, height)
+        blocks.append((instance, (x + margin, y + margin, x + w - margin, y + h - margin)))
+    if not blocks:
+        checks.report("wires over blocks", False, f"no instance of {name.group(1)} is placed")
+        return
+    if not design.wires:
+        checks.report("wires over blocks", False, "the routed DEF holds no routed wire")
+        return
+    faults = []
+    for net, layer, box in design.wires:
+        if layer not in blocked:
+            continue
+        for instance, inner in blocks:
+            if box[0] < inner[2] and inner[0] < box[2] and box[1] < inner[3] and inner[1] < box[3]:
+                faults.append(f"{net} on {layer} over {instance}")
+                break
+    nets = sorted({fault.split(" on ")[0] for fault in faults})
+    checks.report("wires over blocks", not faults,
+                  f"{len(design.wires)} wire pieces, none on {', '.join(sorted(blocked, key=lambda l: int(l[1:])))} "
+                  f"over {len(blocks)} blocks (edge room {margin:.2f} um)" if not faults else
+                  f"{len(nets)} nets on a blocked layer over a block, first {faults[0]}")
+
+
 # -----------------------------------------------------------------------------
 # command line
 # -----------------------------------------------------------------------------
@@ -578,6 +662,8 @@ def main():
     check_macros(checks, design, plan, library)
     check_scan(checks, design, plan, library, read_part_chains(args.part_chains) if args.part_chains else None)
     check_layers(checks, design, plan, settings, args.abstract, library)
+    if args.routed and args.abstract and plan["level"] == "top":
+        check_wires_over_blocks(checks, design, args.abstract)
 
     if checks.failures == 0:
         print(f"FLOORPLAN PASS: {checks.count} checks of {plan['design']}")

@@ -479,9 +479,16 @@ because every link stays in core_clk and the top's leaves are balanced to
 the partitions' mean register arrival. The narrowed top keeps the base's
 chain membership and order flop by flop.
 
-``make handoff`` copies the files that the sign-off runs judged and compares
-each hand-off GDS with the SHA-256 in that level's sign-off report, which
-closes the open GDS item of release 1.1.
+Release 1.1's narrowed GDS was written again because the stamp of the
+narrowed top's clock tree stage summed the partition's clock-arrival views
+before they existed, as missing files, so the next make, that of ``make
+handoff``, found the stamp changed and redid the narrowed top from its clock
+tree. A stamp now fails on a missing input, and the narrowed tree stage
+waits for those views. ``make handoff`` copies the files that the sign-off
+runs judged, builds none of them, and compares each hand-off GDS with the
+SHA-256 in that level's sign-off report, which closes the open GDS item of
+release 1.1. In release_04 the three hand-off GDS files equal the judged
+ones, and the comparison failed on a judged GDS written again.
 
 The RTL (frozen at commit f439bb5), the partition's netlist and layout, the
 ports and pin coordinates, the outline, the partition and SRAM places and

@@ -136,7 +136,6 @@ module tfo_slot_seq #(
   logic       tgt_empty;
   logic [5:0] tgt_user;
   logic [8:0] tgt_first;
-  logic [8:0] tgt_last;
   logic [8:0] tgt_stop;
   logic [3:0] tgt_sym;
   logic [3:0] tgt_shift;
@@ -144,7 +143,6 @@ module tfo_slot_seq #(
   logic       nxt_empty;
   logic [5:0] nxt_user;
   logic [8:0] nxt_first;
-  logic [8:0] nxt_last;
   logic [8:0] nxt_stop;
   logic [3:0] nxt_sym;
   logic [3:0] nxt_shift;
@@ -168,7 +166,7 @@ module tfo_slot_seq #(
   assign in_user       = tgt_loaded & !tgt_empty & (tgt_sym == pos_sym)
                        & (pos_prb >= tgt_first) & !past_end;
   assign user_first_sc = in_user & (pos_prb == tgt_first) & (pos_sc == 4'd0);
-  assign user_last_sc  = in_user & (pos_prb == tgt_last) & at_prb_end;
+  assign user_last_sc  = in_user & (pos_prb == tgt_stop) & at_prb_end;
   assign user_done     = in_user & pos_half & at_prb_end & (pos_prb == tgt_stop);
   assign auto_advance  = init_active & !tgt_loaded & nxt_ready;
   assign nxt_wraps     = 7'(nxt_user) + 7'd1 == act_user_count;
@@ -289,7 +287,6 @@ module tfo_slot_seq #(
       tgt_empty <= nxt_empty;
       tgt_user  <= nxt_user;
       tgt_first <= nxt_first;
-      tgt_last  <= nxt_last;
       tgt_stop  <= nxt_stop;
       tgt_sym   <= nxt_sym;
       tgt_shift <= nxt_shift;
@@ -301,7 +298,6 @@ module tfo_slot_seq #(
     if (fetch_stage[1]) begin
       nxt_empty <= span_beyond;
       nxt_first <= span_first;
-      nxt_last  <= span_last;
       nxt_stop  <= (span_last > last_prb) ? last_prb : span_last;
       nxt_shift <= span_shift;
     end

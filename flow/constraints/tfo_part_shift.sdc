@@ -37,9 +37,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 #==============================================================================
 
 # Functional ports keep their functional budgets, which are absolute times.
-# The scan ports reach the top's south pins through the top, which takes
-# 2500 ps outside the die and up to 500 ps for its own route, so 3000 ps lie
-# outside the partition.
+# Each scan_in comes from a south pin of the top, which takes 2500 ps outside
+# the die and up to 500 ps for its own route. Each scan_out feeds the first
+# flip-flop of a segment of top flip-flops, whose link is held to the same
+# 3000 ps outside the partition.
 
 source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]

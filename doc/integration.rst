@@ -78,7 +78,8 @@ tester must hold both resets inactive while it shifts, or the chains lose what
 they load. In functional mode only the strobe handshake crosses between the
 clocks, one bit per two-flop synchronizer (specification, section 9.1). The
 effect of each reset alone is given in the specification, section 9.2, and
-the outcome at the ports in the interface specification, section 8.
+the outcome at the ports and the least width of a ``rst_core_n`` pulse (two
+core_clk periods) in the interface specification, section 8.
 
 In release 1.0 the core_clk tree of the base top had a latency of 474.0 ps
 at SS, and the narrowed top's 435.4 ps (runs top_full_06 and narrow_02). In

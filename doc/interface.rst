@@ -60,19 +60,25 @@ before it transfers, and only transferred beats count.
 
 ``in_ready`` is low in the cases listed in the following table.
 
-============================================  ===========================================================
-Case                                          Duration
-============================================  ===========================================================
-Core reset                                    while active and until in_ready rises again, section 8
-Estimation of a slot (state ESTIMATE)         until the last report beat of the slot is accepted
-DMRS generator seek                           at most 100 cycles at the start of each DMRS symbol
-East stall                                    while out_ready is low, once the skid can hold no more
-Change of sequencer state outside a pass      at most 4 cycles
-============================================  ===========================================================
+===============================================  ================================================================================
+Case                                             Duration
+===============================================  ================================================================================
+Core reset                                       while active and until in_ready rises again, section 8
+Estimation of a slot (state ESTIMATE)            until 16 cycles after the last report beat of the slot is accepted, or 70
+                                                 cycles after the last pass-1 beat in a slot without users
+DMRS generator seek                              at most 100 cycles after the last beat of each valid packet, and at most 100
+                                                 cycles at the end of symbol l0
+East stall                                       while out_ready is low, once the skid can hold no more, and for 3 cycles after
+                                                 out_ready rises
+Entry beat of a configuration packet             at most 4 cycles after each
+Kind-1 beat with in_eop outside pass 1           1 cycle after it is accepted
+Change of sequencer state outside a pass         at most 4 cycles
+===============================================  ================================================================================
 
 With ``out_ready`` high and ``in_valid`` held high, ``in_ready`` stays high
-from the first to the last beat of pass 2, and through pass 1 apart from the
-seek, so the block takes one beat (8 REs) per cycle.
+from the first to the last beat of a pass 2 that holds no kind-1 beat with
+``in_eop``, and through pass 1 apart from the seek, so the block takes one
+beat (8 REs) per cycle.
 
 3 Input stream
 ==============
@@ -232,8 +238,8 @@ returns there after every pass 2.
      - dropped, sets the pass error flag
    * - ESTIMATE
      - none taken
-     - ``in_ready`` = 0 until the last report beat of the slot is accepted,
-       then EXPECT_P2
+     - ``in_ready`` = 0 for as long as section 2 gives for estimation, then
+       EXPECT_P2
    * - EXPECT_P2
      - kind 2 with ``in_sop``
      - starts pass 2 as its first beat (IN_P2)
@@ -377,8 +383,10 @@ than against a reference model.
 =============================
 
 ``strb_slot`` and ``strb_symbol`` are sampled on tim_clk, and a change from 0
-to 1 is one strobe. Strobes are at least one symbol (about 35 µs) apart, and
-strobes closer than the handshake's round trip may merge. Each strobe crosses
+to 1 is one strobe. Strobes on each line are at least one symbol (about
+35 µs) apart, and strobes closer than the handshake's round trip may merge. A
+slot strobe and a symbol strobe sampled on one tim_clk edge take effect in
+either order. Each strobe crosses
 to core_clk by a request and acknowledge handshake. The core side acts on a
 strobe at most 100 ns after the tim_clk edge that samples it, and this bound
 is the crossing delay used below.
@@ -424,9 +432,10 @@ seen at the ports, is listed in the following table.
    * - Event
      - Outcome
    * - ``rst_core_n`` falls
-     - No transfer takes place on any core_clk port at an edge at which
+     - ``rst_core_n`` must stay low for at least two core_clk periods. No
+       transfer takes place on any core_clk port at an edge at which
        ``rst_core_n`` is low. ``in_ready``, ``out_valid`` and ``rpt_valid``
-       are 0 from the second core_clk edge after the fall at the latest, and
+       are 0 from the third core_clk edge after the fall at the latest, and
        stay 0 while the reset lasts. Beats and records in flight are lost,
        so what left the block before the reset is a prefix of what the slot
        would have produced. The tim domain keeps running.
@@ -526,8 +535,8 @@ their order is free, is listed in the following table.
        No beat is lost, duplicated or reordered, and every stall ends when
        ``out_ready`` rises.
    * - Backpressure on the report stream
-     - Records wait, and ESTIMATE keeps ``in_ready`` at 0 until the last
-       beat is accepted, so pass 2 waits too.
+     - Records wait, and ESTIMATE keeps ``in_ready`` at 0 for as long as
+       section 2 gives, so pass 2 waits too.
    * - The readout and the accumulator write-backs
      - The readout waits for every write-back, as given in section 10.3.
 
@@ -615,7 +624,9 @@ rotator serves both lanes, with one angle chain that computes the rotation
 directions from ``re_phase``.
 
 A user's symbol is closed by the h = 1 beat of its last subcarrier, and
-``re_user_last`` is 1 on both beats of that subcarrier. A PRB's sums are
+``re_user_last`` is 1 on both beats of that subcarrier. For a user of a
+reused table that reaches past the carrier, this is the carrier's last
+subcarrier. A PRB's sums are
 complete at the h = 1 beat of its subcarrier 12p + 11 (``re_prb_last``). There
 the l0 sums are stored and, at l1, the inter-symbol terms are added. If pass 1
 is cut short by an early ``in_eop``, a user or PRB whose closing beat was not

@@ -467,9 +467,9 @@ equivalence proof sees the partitions' inputs unchanged. Chains 16 to 18
 keep about 1,033 flip-flops each, of the west column. The west partitions'
 segments take channel repeater flip-flops first, and the east partitions'
 segments take east-column flip-flops. Where these hold too few, the balance
-is made up from the west column with longer links. The top's 9
-synchronizer flip-flops stay off the chains, and chain 19 (tim_clk) stays as
-released.
+is made up from the west column with longer links. The top's 14
+synchronizer flip-flops stay off the chains, and chain 19, which holds the 9
+tim_clk flip-flops, stays as released.
 
 Each segment is ordered by clock leaf after the tree, as the top's chains
 are. The link from a partition's ``scan_out`` pin into its segment is timed

@@ -491,15 +491,16 @@ D      M[D]        D      M[D]        D      M[D]
 The rules are applied in the order of the following table. w is the header's
 weight, and the loop gain of the filter is 2^-w.
 
-=====  ====================================  ===================================================================
+=====  ====================================  ===============================================================================
 Step   Condition                             Action
-=====  ====================================  ===================================================================
+=====  ====================================  ===============================================================================
 1      restart = 1 and reuse = 0             hist_valid[ue] = 0
 2      silent                                history unchanged, loaded = 0
-3      not silent, hist_valid[ue] = 0        F = rnd(thetaX16 × M[D], 16), write F, hist_valid[ue] = 1, loaded = 1
+3      not silent, hist_valid[ue] = 0        F = rnd(thetaX16 × M[D], 16) (thetaX16 as signed 16-bit), write F,
+                                             hist_valid[ue] = 1, loaded = 1
 4      not silent, hist_valid[ue] = 1        e = wrap24(thetaX16 × 256 - D × F),
                                              F = wrap24(F + rnd(e × M[D], 24 + w)), write F, loaded = 0
-=====  ====================================  ===================================================================
+=====  ====================================  ===============================================================================
 
 The innovation e is formed in the inter-symbol angle domain, as the wrapped
 difference between the measured angle and D times the filtered step, and is
@@ -735,10 +736,13 @@ func     core_clk 1.0 GHz, tim_clk       0          follow their enables
 shift    both at 100 MHz                 1          open through SE
 =======  ==============================  =========  =======================
 
+Functional mode after shift starts with a reset of both domains.
+
 Flip-flops are swapped to scan flip-flops and stitched by location by script
 after the floorplan and a first global placement. The partition stitches its
 3,320 flip-flops into four chains of 830. The top holds 6,348 core_clk scan
-flip-flops and 9 synchronizer flip-flops, which are left off every chain. Its
+flip-flops, the 9 tim_clk flip-flops of chain 19 and 14 synchronizer
+flip-flops, which are left off every chain. Its
 core_clk flip-flops are spread over all nineteen core_clk chains, so that
 the 19,628 core_clk flip-flops give chains of 1,033 or 1,034 and a pattern
 shifts in 1,034 cycles. Each partition chain gains a segment of 203 top

@@ -510,6 +510,25 @@ def reuse():
     users = [replace(users[0], cfo_hz=-400), replace(users[1], restart=0), users[2]]
     beats += full_slot(SlotSpec(users=users, slot=43, seed=1003, **common))
     beats += full_slot(SlotSpec(users=users, slot=44, reuse=1, seed=1004, **common))
+
+    # carrier that cuts a kept user
+    # The reuse header of slot 46 ends the carrier at PRB 10, inside UE 100
+    # (PRBs 9 to 14) and short of UE 101 (PRB 15). Their records are masked,
+    # and their histories are free from then on, so no later slot may name
+    # them. The pass-1 REs of UE 100 are kept, while its pass-2 REs are zero,
+    # which the rotator keeps at zero for any phase.
+    users = [UserSpec(10, 0, 3, amplitude=3000, to_ns=250, cfo_hz=400),
+             UserSpec(11, 4, 4, amplitude=3000, to_ns=-150, cfo_hz=-600),
+             UserSpec(100, 9, 6, amplitude=3000, to_ns=-400, cfo_hz=800),
+             UserSpec(101, 15, 1, amplitude=3000, to_ns=100, cfo_hz=-300)]
+    common = dict(n_id=62, weight=2, noise=100)
+    beats += full_slot(SlotSpec(nprb=16, users=users, slot=45, seed=1005, **common))
+    cut = SlotSpec(nprb=11, users=users[:2] + [replace(users[2], prb_count=2)], slot=46, reuse=1,
+                   seed=1006, **common)
+    grid = synthesize(cut)
+    zeroed = grid.copy()
+    zeroed[:, 12 * 9:] = 0
+    beats += full_slot(cut, grid=grid, pass2_grid=zeroed)
     return beats + [SEGMENT_END]
 
 
@@ -523,8 +542,21 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
+def check_cut_users(name, model):
+    """A UE cut by a reuse header's carrier has a free history afterwards."""
+    free = set()
+    for slot in model.slots:
+        for user, record in zip(slot["users"], slot["records"]):
+            if user.ue in free:
+                raise ValueError("%s: slot %d names UE %d after a carrier cut it"
+                                 % (name, slot["header"].slot, user.ue))
+            if not record["specified"]:
+                free.add(user.ue)
+
+
 def write_case(name, beats):
     model = run_beats(beats)
+    check_cut_users(name, model)
     folder = CASES_DIR / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "stim.hex", [stim_line(beat) for beat in beats])

@@ -5,6 +5,7 @@
 
 import math
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -13,7 +14,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import tfo_model as model
-from channel import SYMBOL_TIME_S, SUBCARRIER_SPACING_HZ, SlotSpec, UserSpec, slot_beats
+from channel import SYMBOL_TIME_S, SUBCARRIER_SPACING_HZ, SlotSpec, UserSpec, slot_beats, synthesize
 from tfo_model import SEGMENT_END
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -352,6 +353,31 @@ def test_sequencer():
     assert [(beat[0] >> 49) & 1 for beat in result.rpt[0:1] + result.rpt[3:4]] == [1, 1]
     result = model.run_beats(packet + pass1 + pass2 + packet + pass1 + pass2)
     assert [(beat[0] >> 49) & 1 for beat in result.rpt[0:1] + result.rpt[2:3]] == [1, 0]
+
+
+def test_cut_user():
+    # A reuse header that ends the carrier inside the last kept user
+    users = [UserSpec(7, 0, 1, to_ns=100, cfo_hz=300), UserSpec(8, 2, 3, to_ns=-200, cfo_hz=-400)]
+    full = SlotSpec(nprb=5, users=users, n_id=12, seed=61)
+    cut = SlotSpec(nprb=3, users=[users[0], UserSpec(8, 2, 1, to_ns=-200, cfo_hz=-400)], n_id=12,
+                   reuse=1, seed=62)
+    grids = [synthesize(full), synthesize(cut)]
+    beats = sum(slot_beats(full, grids[0]), []) + sum(slot_beats(cut, grids[1]), [])
+    result = model.run_beats(beats)
+    masks = [beat[1] for beat in result.rpt]
+    assert masks[:6] == [model.REPORT_MASK_BEAT0, model.REPORT_MASK_BEAT1] * 3
+    assert masks[6:] == [0, 0] and [beat[2] for beat in result.rpt[6:]] == [0, 1]
+    assert [record["specified"] for record in result.slots[1]["records"]] == [True, False]
+
+    # the user inside the carrier reports as if the cut user were not in the table
+    alone = [replace(full, users=users[:1]), replace(cut, users=users[:1])]
+    reference = model.run_beats(sum(slot_beats(alone[0], grids[0]), []) + sum(slot_beats(alone[1], grids[1]), []))
+    assert result.rpt[4:6] == reference.rpt[2:4]
+
+    # a zero RE stays zero at every phase, whatever the cut user's phase
+    phases = np.arange(1 << 16)
+    o_i, o_q = model.rotate(np.zeros_like(phases), np.zeros_like(phases), phases)
+    assert not o_i.any() and not o_q.any()
 
 
 # =============================================================================

@@ -351,6 +351,11 @@ def res_to_beats(res):
     return [int.from_bytes(raw[n:n + 32], "little") for n in range(0, len(raw), 32)]
 
 
+def user_inside(user, nprb):
+    """The user lies wholly inside a carrier of nprb PRBs."""
+    return user.first_prb + user.prb_count <= nprb
+
+
 def user_closed(user, symbol, carrier_size, processed):
     """The user's closing beat of this pass-1 symbol was processed."""
     end = 12 * (user.first_prb + user.prb_count)
@@ -535,6 +540,13 @@ def correct_pass2(header, users, params, beats):
 # =============================================================================
 
 def report_beats(header, u, user, result, pass_error):
+    # A reuse header's carrier can cut a kept user. The interface
+    # specification, section 3.4, leaves that user's record unspecified, so
+    # both beats are masked whole and only rpt_last is compared.
+    if user_inside(user, header.nprb):
+        masks = (REPORT_MASK_BEAT0, REPORT_MASK_BEAT1)
+    else:
+        masks = (0, 0)
     beat0 = (user.ue
              | u << 8
              | header.carrier << 14
@@ -545,7 +557,7 @@ def report_beats(header, u, user, result, pass_error):
              | int(result["valid"]) << 50
              | int(pass_error) << 51)
     beat1 = result["theta_l16"] | result["theta_x16"] << 16
-    return [(beat0, REPORT_MASK_BEAT0, 0), (beat1, REPORT_MASK_BEAT1, 1)]
+    return [(beat0, masks[0], 0), (beat1, masks[1], 1)]
 
 
 # =============================================================================
@@ -769,7 +781,7 @@ class TfoModel:
             result = {"f": f if valid else 0, "silent": silent, "loaded": loaded, "valid": valid,
                       "theta_l16": theta_l16, "theta_x16": theta_x16, "theta_l20": theta_l20,
                       "theta_x20": theta_x20, "sums": (lag_i, lag_q, x_i, x_q),
-                      "slope": slope, "step": step}
+                      "slope": slope, "step": step, "specified": user_inside(user, header.nprb)}
             records.append(result)
             self.rpt.extend(report_beats(header, u, user, result, self.pass_error))
         self.slots.append({"header": header, "users": list(self.users), "records": records,

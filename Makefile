@@ -27,7 +27,7 @@ help:
 	@echo "Layout:    layout-part-full layout-top-full layout-top-narrow part-power-sources"
 	@echo "Hand-off:  handoff handoff-part handoff-top handoff-top-narrow"
 	@echo "Checks:    eq-part eq-top check-part early-part early-top check-vt-part check-vt-top"
-	@echo "Bench:     bench-part bench-top"
+	@echo "Bench:     bench-part bench-top test-model"
 	@echo "Sign-off:  signoff (every level rebuilt, then every item), signoff-summary (last statuses)"
 	@echo "Groups:    signoff-top flat-timing clock-skew idle-power scan-shift-top reset-sim-netlist"
 	@echo "Reports:   hold-classes clock-baseline (CLOCK_BASELINE_TOP=base or narrow)"
@@ -370,6 +370,11 @@ SCAN_SHIFT  = $(SCAN_TRACE) --out $(SCAN_CHAINS) \
 RESET_SIM   = SIM_TOOL=$(SIM_TOOL) $(CHECK_PIN) python3 scripts/reset_sim.py \
                   --netlist $(REVISION_NETLIST) --netlist $(CHECK_PART_RESULTS)/6_final.v \
                   --out $(SIMS_OUT)/reset_sim
+
+# ---- reference model ----
+.PHONY: test-model
+test-model:
+	@python3 model/test_model.py
 
 # The tracer on small netlists: a good chain through a partition and its
 # segment, a cut link, a chain longer than its table and a top flop ahead of
@@ -723,7 +728,7 @@ $(SIGNOFF_SUMMARY)/own-skew-%.status:
 
 # Each step runs even when an earlier one failed, so one run lists every
 # failure. A step whose input failed fails too.
-CI_STEPS = tools-present test-top-chains bench-part bench-top synth-part synth-top check-vt-part check-vt-top \
+CI_STEPS = tools-present test-model test-top-chains bench-part bench-top synth-part synth-top check-vt-part check-vt-top \
            place-part check-placed-part check-logs-part check-floorplan-part \
            eq-part eq-top early-part early-top
 

@@ -426,7 +426,7 @@ def user_at(users, subcarrier):
     return None
 
 
-def _user_tag(users, subcarrier):
+def _user_tag(users, subcarrier, carrier_size):
     u = user_at(users, subcarrier)
     if u is None:
         return {"re_user_valid": 0, "re_user": 0, "re_user_first": 0, "re_user_last": 0,
@@ -435,7 +435,7 @@ def _user_tag(users, subcarrier):
     shift_lag, shift_x = user_shifts(user.prb_count)
     return {"re_user_valid": 1, "re_user": u,
             "re_user_first": int(subcarrier == 12 * user.first_prb),
-            "re_user_last": int(subcarrier == 12 * (user.first_prb + user.prb_count) - 1),
+            "re_user_last": int(subcarrier == min(12 * (user.first_prb + user.prb_count), carrier_size) - 1),
             "re_shift_lag": shift_lag, "re_shift_x": shift_x}, u
 
 
@@ -443,7 +443,7 @@ def pass1_tag(header, users, bits, index, beat):
     carrier_size = 12 * header.nprb
     symbol, rest = divmod(index, 2 * carrier_size)
     subcarrier, half = divmod(rest, 2)
-    tag, _ = _user_tag(users, subcarrier)
+    tag, _ = _user_tag(users, subcarrier, carrier_size)
     even = subcarrier % 2 == 0
     dmrs = (int(bits[symbol][subcarrier + 1]) << 1 | int(bits[symbol][subcarrier])) if even else 0
     tag.update({"re_pass2": 0, "re_sop": int(index == 0), "re_eop": beat[2], "re_half": half,
@@ -512,9 +512,9 @@ def pass2_tags(header, users, params, beats):
         symbol, rest = divmod(index, 2 * carrier_size)
         subcarrier, half = divmod(rest, 2)
         if symbol < SYMBOLS:
-            tag, _ = _user_tag(users, subcarrier)
+            tag, _ = _user_tag(users, subcarrier, carrier_size)
         else:
-            tag, _ = _user_tag([], 0)
+            tag, _ = _user_tag([], 0, carrier_size)
             subcarrier = 0
         tag.update({"re_pass2": 1, "re_sop": beat[1], "re_eop": beat[2], "re_half": half,
                     "re_sym": 0, "re_prb": subcarrier // 12, "re_prb_last": int(subcarrier % 12 == 11),

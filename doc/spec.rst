@@ -740,12 +740,12 @@ Functional mode after shift starts with a reset of both domains.
 
 Flip-flops are swapped to scan flip-flops and stitched by location by script
 after the floorplan and a first global placement. The partition stitches its
-3,320 flip-flops into four chains of 830. The top holds 6,348 core_clk scan
+3,320 flip-flops into four chains of 830. The top holds 6,330 core_clk scan
 flip-flops, the 9 tim_clk flip-flops of chain 19 and 14 synchronizer
 flip-flops, which are left off every chain. Its
 core_clk flip-flops are spread over all nineteen core_clk chains, so that
-the 19,628 core_clk flip-flops give chains of 1,033 or 1,034 and a pattern
-shifts in 1,034 cycles. Each partition chain gains a segment of 203 top
+the 19,610 core_clk flip-flops give chains of 1,032 or 1,033 and a pattern
+shifts in 1,033 cycles. Each partition chain gains a segment of 202 top
 flip-flops between the partition's ``scan_out`` pin and its ``scan_out``
 port, and chains 16 to 18 hold the rest. Until the chains are stitched, the
 RTL ties ``scan_out`` low.
@@ -780,11 +780,11 @@ so a chain with an odd number of flip-flops returns its pattern inverted.
 ===============  =======================  ==========  ==========================  =========
 Chains           Ports                    Clock       Flip-flops                  Inverting
 ===============  =======================  ==========  ==========================  =========
-0 to 15          4p to 4p+3, partition p  core_clk    1,033: 830 of the           yes
-                                                      partition, then 203 of
+0 to 15          4p to 4p+3, partition p  core_clk    1,032: 830 of the           no
+                                                      partition, then 202 of
                                                       the top
-16, 17           top                      core_clk    1,033                       yes
-18               top                      core_clk    1,034                       no
+16               top                      core_clk    1,032                       no
+17, 18           top                      core_clk    1,033                       yes
 19               top                      tim_clk     9                           yes
 ===============  =======================  ==========  ==========================  =========
 
@@ -1089,8 +1089,8 @@ a channel and the east column beside them, and the west column takes the
 
 The floorplan script holds the die of the top at the frozen outline and
 derives the rest from the synthesized netlists of both levels. The figures
-below are those of the netlists of the frozen RTL, with 29,226 partition
-cells and 21,164 top cells.
+below are those of the netlists of the released RTL, with 29,226 partition
+cells and 21,201 top cells.
 
 Two rows of partitions and the channel between them fill the top's core
 height. Half of the top's core height (237.60 µm) after the 12 µm channel is
@@ -1144,9 +1144,9 @@ table.
 ================================================  ======================
 Quantity                                          Value
 ================================================  ======================
-Top standard-cell area                            3,251 µm²
-Scan area, 6,357 flip-flops                       463 µm²
-Own cells with 16% growth at 50% routed           8,617 µm²
+Top standard-cell area                            3,247 µm²
+Scan area, 6,339 flip-flops                       462 µm²
+Own cells with 16% growth at 50% routed           8,605 µm²
 East column cells (``tfo_out_merge``)             303 µm²
 East column, 16% growth at 40%, at least 8.64 µm  8.64 µm
 West column, least                                44.28 µm

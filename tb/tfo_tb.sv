@@ -886,9 +886,7 @@ module tfo_tb;
       $display("  got:      %s", report_fields(rpt_data, expected[128]));
       $display("  expected: %s", report_fields(expected[63:0], expected[128]));
     end
-    // A mask of zero marks a record that the interface leaves unspecified
-    // (a user cut by its carrier), and its stamp is not checked either.
-    if (expected[128] && mask != 64'd0)
+    if (expected[128])
       air_check(rpt_data, last_pass1_ns, rpt_seen);
     rpt_ptr++;
   endfunction

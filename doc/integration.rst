@@ -85,45 +85,47 @@ In release 1.0 the core_clk tree of the base top had a latency of 474.0 ps
 at SS, and the narrowed top's 435.4 ps (runs top_full_06 and narrow_02). In
 release 1.1 the skew across both levels was 57.0 ps at SS and 42.7 ps at FF
 in the base revision and 47.4 ps and 36.2 ps in the narrowed one (release
-run release_02). In release 1.2 it is 47.1 ps and 45.0 ps in the base
-revision and 46.1 ps and 36.5 ps in the narrowed one, against the
-specification's 100 ps (release run release_04).
+run release_02), and in release 1.2 47.1 ps and 45.0 ps in the base
+revision and 46.1 ps and 36.5 ps in the narrowed one (release_04). In
+release 1.3 it is 38.7 ps and 28.6 ps in the base revision and 35.1 ps and
+33.3 ps in the narrowed one, against the specification's 100 ps (release
+run release_05).
 
 Release 1.1 changed the core_clk latency, which is the reference of every
-port budget (section 4), and release 1.2 moves it again by a few
-picoseconds, because the top is placed, clocked and routed again after its
-scan chains are stitched. The chip's clock tree must be balanced to release
-1.2's figures, and chip timing must be run again with release 1.2's views.
-The mean register arrival of each release is given in the following table,
-in ps, as the sign-off command reads it with the partitions' timing models
-(release 1.0: top_full_06 and narrow_02; release 1.1: release_02; release
-1.2: the release run release_04).
+port budget (section 4), and releases 1.2 and 1.3 move it again by a few
+picoseconds, because the tops are placed, clocked and routed again. The
+chip's clock tree must be balanced to release 1.3's figures, and chip timing
+must be run again with release 1.3's views. The mean register arrival of
+each release is given in the following table, in ps, as the sign-off
+command reads it with the partitions' timing models (release 1.0:
+top_full_06 and narrow_02; release 1.1: release_02; release 1.2:
+release_04; release 1.3: the release run release_05).
 
-==========  ======================  ======================  ======================
-Revision    SS, 1.0, 1.1 and 1.2    TT, 1.0, 1.1 and 1.2    FF, 1.0, 1.1 and 1.2
-==========  ======================  ======================  ======================
-Base        474.0, 365.3, 362.2     344.8, 283.5, 281.2     270.0, 240.2, 238.4
-Narrowed    435.4, 368.7, 378.8     313.4, 289.1, 293.8     243.7, 247.3, 248.7
-==========  ======================  ======================  ======================
+==========  ============================  ============================  ============================
+Revision    SS, 1.0, 1.1, 1.2 and 1.3     TT, 1.0, 1.1, 1.2 and 1.3     FF, 1.0, 1.1, 1.2 and 1.3
+==========  ============================  ============================  ============================
+Base        474.0, 365.3, 362.2, 368.7    344.8, 283.5, 281.2, 285.6    270.0, 240.2, 238.4, 241.6
+Narrowed    435.4, 368.7, 378.8, 374.2    313.4, 289.1, 293.8, 290.4    243.7, 247.3, 248.7, 246.0
+==========  ============================  ============================  ============================
 
-The hand-off timing models of release 1.2 carry these figures: at each
+The hand-off timing models of release 1.3 carry these figures: at each
 corner the core_clk clock tree path of each top's model, from its minimum to
 its maximum at the lowest input slew, and the mean early and late register
 arrival that each hand-off folder holds beside the model
 (``tfo_top_CORNER_clock.txt``), enclose the mean arrival of the table. The
 figures of both are given in the following table, in ps, as read from the
 hand-off folders that ``make handoff`` wrote from the layouts of the release
-run release_04.
+run release_05.
 
 ==========  ======  ===========================  ===============================
 Revision    Corner  Model clock tree path        Early and late register mean
 ==========  ======  ===========================  ===============================
-Base        SS      319.8 to 377.9               321.3 and 371.3
-Base        TT      246.6 to 299.9               251.0 and 289.1
-Base        FF      207.5 to 259.1               213.9 and 245.7
-Narrowed    SS      340.4 to 400.2               335.9 and 387.8
-Narrowed    TT      265.0 to 313.1               261.9 and 301.2
-Narrowed    FF      222.4 to 267.0               222.8 and 255.4
+Base        SS      324.1 to 375.0               327.9 and 378.2
+Base        TT      254.4 to 294.0               255.5 and 293.5
+Base        FF      217.9 to 253.6               217.2 and 248.8
+Narrowed    SS      338.7 to 386.7               332.3 and 383.8
+Narrowed    TT      260.5 to 303.3               259.3 and 298.4
+Narrowed    FF      218.8 to 260.7               220.8 and 253.3
 ==========  ======  ===========================  ===============================
 
 4 Port budgets
@@ -209,15 +211,15 @@ listed in the following table, because their drops add.
 Level        Share    Base revision    Narrowed revision
 ===========  =======  ===============  ================================
 Partition    0.5%     0.42%            the same partition
-Top          2.5%     2.20%            2.20%
-Total        3.0%     2.62%            2.62%
+Top          2.5%     2.19%            2.20%
+Total        3.0%     2.61%            2.62%
 ===========  =======  ===============  ================================
 
-The figures are from the release run of release 1.2 (runs/release_04.rst),
-each the worse of the two rails (partition 0.420%, base top 2.195%,
-narrowed top 2.200%), each top drawing every partition's power of the
+The figures are from the release run of release 1.3 (runs/release_05.rst),
+each the worse of the two rails (partition 0.420%, base top 2.194%,
+narrowed top 2.199%), each top drawing every partition's power of the
 partition's run at its M5 supply pins. The loaded power of the base top is
-163.5 mW and of the narrowed top 162.0 mW, with 32.0 mW in each partition.
+162.8 mW and of the narrowed top 161.8 mW, with 32.0 mW in each partition.
 The narrowed top is fed from 35 of the base's 40 VDD pads and all 35 VSS
 pads, those that lie wholly inside its die.
 
@@ -225,28 +227,27 @@ pads, those that lie wholly inside its die.
 ======
 
 The block has 20 scan chains, which shift at 100 MHz with ``scan_en`` high.
-Release 1.2 spreads the top's core_clk scan flip-flops over all nineteen
-core_clk chains: each partition chain passes its partition's 830
-flip-flops and then a segment of 203 top flip-flops before its
-``scan_out`` port. The chains of both revisions are the same and are listed
+The top's core_clk scan flip-flops are spread over all nineteen core_clk
+chains: each partition chain passes its partition's 830 flip-flops and then
+a segment of 202 top flip-flops before its ``scan_out`` port. The chains of both revisions are the same and are listed
 in the following table, as traced from the routed netlists.
 
 ==========  =========================  ==========  ===========================  ===========
 Chains      Ports                      Clock       Flip-flops                   Inverting
 ==========  =========================  ==========  ===========================  ===========
-0 to 15     4p to 4p+3, partition p    core_clk    1,033: 830 in partition p,   yes
-                                                   then 203 of the top
-16, 17      top                        core_clk    1,033                        yes
-18          top                        core_clk    1,034                        no
+0 to 15     4p to 4p+3, partition p    core_clk    1,032: 830 in partition p,   no
+                                                   then 202 of the top
+16          top                        core_clk    1,032                        no
+17, 18      top                        core_clk    1,033                        yes
 19          top                        tim_clk     9                            yes
 ==========  =========================  ==========  ===========================  ===========
 
-The chains hold 19,637 flip-flops, and a pattern shifts in 1,034 cycles
-instead of release 1.1's 2,116. A chain with an odd number of flip-flops
-returns its pattern inverted. Synchronizer flip-flops are on no chain. The
-chain membership and order changed from release 1.1, so scan patterns must
-be generated again with release 1.2's netlists; patterns of release 1.1 do
-not apply. The base revision orders each chain and segment by clock leaf
+The chains hold 19,619 flip-flops, and a pattern shifts in 1,033 cycles.
+A chain with an odd number of flip-flops returns its pattern inverted.
+Synchronizer flip-flops are on no chain. The top holds 18 fewer flip-flops
+than in release 1.2, so the chains' lengths, membership and order changed,
+and scan patterns must be generated again with release 1.3's netlists;
+patterns of earlier releases do not apply. The base revision orders each chain and segment by clock leaf
 after its tree, and the narrowed revision keeps the base's order flop by
 flop, so both revisions take the same patterns. Nothing at the ports
 changes, and the pin comparison against the base pin file still passes.
@@ -257,21 +258,23 @@ changes, and the pin comparison against the base pin file still passes.
 The SRAM macros have typical views only, and the constraints derate their
 delays by 10% both ways. The following figures rest on them and are
 estimates: every slack through an SRAM at SS or FF, the loaded power, the
-idle-power ratios of 7.99% and 7.30% (release run release_04), and the IR
+idle-power ratios of 7.53% and 7.50% (release run release_05), and the IR
 drop of section 7.
 
 10 Open items
 =============
 
-Both revisions are signed off at release 1.2 (runs/release_04.rst): one
-make signoff from a clean clone of commit 7935e30 with an empty build
+Both revisions are signed off at release 1.3 (runs/release_05.rst): one
+make signoff from a clean clone of commit 021c810 with an empty build
 folder ended in SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow with
 the sign-off command's release bars, and every own check passing on both
 revisions. No sign-off item is open. ``make handoff`` then copied the files that the runs
 judged, and each level's hand-off GDS equals the GDS whose SHA-256 its
-sign-off report gives. Release 1.1 (runs/release_03.rst, commit 75d7d40)
-and release 1.0 (runs/release_01.rst, commit 6f766aa) stay reproducible
-from their commits; their views are replaced by release 1.2's. Both
+sign-off report gives. Releases 1.2 (runs/release_04.rst, commit 7935e30),
+1.1 (runs/release_03.rst, commit 75d7d40) and 1.0 (runs/release_01.rst,
+commit 6f766aa) stay reproducible from their commits; their views are
+replaced by release 1.3's, and their sequencer leaves a user that a reuse
+header's carrier cuts open, which corrupts user 0 of that slot. Both
 revisions carry the following open points, none of which a sign-off item
 judges:
 
@@ -280,10 +283,13 @@ judges:
   for the mean clock arrival (section 4)
 - figures through the SRAMs are estimates (section 9)
 - the aims of release 1.1 that the README lists as missed (latest
-  register of the narrowed top, the partition's insertion, hold buffers of
-  the register class and from a partition, the port registers' 25 ps on
-  the base top and the clock network's power); the top's hold slack at FF
-  is +11.2 ps (base) and +10.0 ps (narrowed) by the partition's model and
-  +6.3 and +10.2 ps flat
+  register of the narrowed top, the partition's insertion, hold buffers
+  from a partition on the narrowed top and the clock network's power); the
+  top's hold slack at FF is +5.1 ps (base) and +7.8 ps (narrowed) by the
+  partition's model and +8.5 and +8.5 ps flat
+- after a reuse header that cuts a user, that user's UE history is not
+  specified (interface specification, section 3.4); a later table that
+  names the UE can start its history afresh with the entry's restart bit
+  (specification, section 6.3)
 - the power figures come from runs without cell delays, and the DRC deck
   ran on samples of windows, as the sign-off command draws them

@@ -49,6 +49,10 @@ The releases are listed in the following table.
    * - 1.2
      - 7935e30
      - release_04
+     - signed off, hand-off replaced by release 1.3's
+   * - 1.3
+     - 021c810
+     - release_05
      - signed off
 
 2 Release 1.0
@@ -636,7 +640,80 @@ and the bench has no open item. The hand-off GDS item of release 1.1
 the hold slack now +11.2 ps (base) and +10.0 ps (narrowed) by the
 partition's model and +6.3 and +10.2 ps flat.
 
-5 Rebuilding an earlier release
+5 Release 1.3
+=============
+
+5.1 Changes
+-----------
+
+Release 1.3 mends the sequencer's close of a user that a reuse header's
+carrier cuts. The sequencer closed a user's symbol at the last PRB of its
+entry, while the walk stops the user at the carrier's last PRB, so a cut
+user was never closed in symbol l0. Its lag sums stayed open in every
+partition, and the next user to close, user 0 in symbol l1, took them into
+its own sums, so its record and its pass-2 corrections were wrong. A user
+is now closed where the walk stops it. Only the cut user's own record and
+corrections are free, as the interface specification, section 3.4, states.
+The table-reuse case of the bench holds such a slot, which fails on the
+sequencer of release 1.2 and passes on release 1.3's (run reuse_cut_01).
+
+The sequencer no longer keeps the entry's last PRB, so the top's netlist
+has 18 fewer flip-flops. Both tops were synthesized, placed, clocked and
+routed again with the flow of release 1.2, and no earlier layout is patched.
+The partition, its netlist, layout and views are release 1.2's byte for
+byte, and the ports, pin coordinates, outline, floorplan, clock structure
+and power grid do not change.
+
+5.2 Interface changes
+---------------------
+
+The behavior at the ports changes only for a reuse header that cuts a
+user, where the other users of the slot are now right. The scan chains of
+the top change: the 19,610 core_clk flip-flops form chains of 1,032
+(chains 0 to 16, which no longer invert) and 1,033 (chains 17 and 18), each
+partition chain ending in a segment of 202 top flip-flops, so scan patterns
+must be generated again with release 1.3's netlists. The tops' netlists,
+parasitics and timing models are new, so chip timing must be run again with
+release 1.3's views. The interface specification now states what the design
+did in release 1.2 as well: the in_ready durations of section 2, a
+``rst_core_n`` pulse of at least two core_clk periods in section 8, and the
+order of a slot and a symbol strobe sampled on one edge in section 7.
+
+5.3 Release run
+---------------
+
+The release run of 1.3 is release_05 at commit 021c810
+(runs/release_05.rst). One ``make -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=6`` from a clean clone with an empty build folder ended in SIGNOFF
+PASS on ``tfo_part``, ``tfo_top`` and ``tfo_top_narrow``, each with the
+release bars, and all 44 own-check and build items passed. ``make handoff``
+then wrote all three hand-off folders, and each hand-off GDS equals the GDS
+that its run judged.
+
+Every target is met. Against release 1.2, as base / narrowed, setup slack
+of the top at SS is +75.8 / +32.1 ps (+37.5 / +42.6), its hold slack at FF
++5.1 / +7.8 ps (+11.2 / +10.0), flat hold +8.5 / +8.5 ps (+6.3 / +10.2),
+core_clk skew at SS 38.7 / 35.1 ps (47.1 / 46.1), idle power 7.53% / 7.50%
+(7.99% / 7.30%) and power at full load 162.75 / 161.77 mW (163.49 /
+162.02). The base top's hold slack, on the path from the ``scan_in[8]``
+port into a partition, still meets release 1.2's aim of +5 ps in shift
+mode.
+
+5.4 Open items
+--------------
+
+No sign-off item is open in release 1.3, ``signoff/pending`` holds no row
+and the bench has no open item. Of the missed aims of release 1.1 (section
+3.5), the register class of the top's hold buffers now meets its aims (864 /
+947 against 1,129 / 974), and so does the base top's class from a partition
+(none). The port registers now lie within 25 ps of the mean of every
+core_clk register, at -24.4 to +7.8 ps on the base and -9.2 to +7.4 ps on
+the narrowed top, flat at SS and FF. Still missed are the narrowed top's latest register at SS (394.4 ps
+against 384.0 ps), its hold buffers from a partition (198 against none), the
+partition's insertion (197.6 ps, unchanged) and the clock network's power
+(10.57 / 10.33 mW against 9.60 / 9.29 mW). No new attempt was made on them.
+
+6 Rebuilding an earlier release
 ===============================
 
 An earlier release is rebuilt from its own commit with an empty build
@@ -664,3 +741,6 @@ minutes for the three whole runs). From that commit on, ``make handoff``
 copies the files that the runs judged, builds nothing that a run judged,
 and fails if a hand-off GDS differs from the SHA-256 in its level's
 sign-off report.
+
+Release 1.3 is rebuilt from commit 021c810 in the same way (release_05).
+Releases 1.0 to 1.2 keep the sequencer that leaves a cut user open.

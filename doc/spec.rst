@@ -144,28 +144,34 @@ Angles             binary angles, a full circle is 2^16, 2^20 or 2^24
 
 The cell counts are listed in the following table. The planned counts were
 estimates. The first-synthesis counts come from logic synthesis at a 1,000 ps
-clock in the SS corner, before scan insertion and placement, so they are not
-placed figures. The design is neither padded nor cut to match an estimate.
+clock in the SS corner, before scan insertion and placement. The routed
+counts are those of the release run release_05, and count every standard
+cell that carries logic, the clock trees and the repair and hold buffers
+included, but no tap, fill or decap cell and no macro. The design is neither
+padded nor cut to match an estimate.
 
 +-----------------+--------------+-------------------+---------------+-------------------+
 | Cells           | ``tfo_part`` | ``tfo_top``, own  | Unique        | Block             |
 +=================+==============+===================+===============+===================+
 | Planned         | 26,000       | 16,000            | 42,000        | about 120,000     |
 +-----------------+--------------+-------------------+---------------+-------------------+
-| First synthesis | 27,741       | about 22,100      | about 49,800  | about 133,000     |
+| First synthesis | 29,226       | 21,201            | 50,427        | 137,105           |
++-----------------+--------------+-------------------+---------------+-------------------+
+| Routed, base    | 31,547       | 27,636            | 59,183        | 153,824           |
++-----------------+--------------+-------------------+---------------+-------------------+
+| Routed, narrowed| 31,547       | 27,424            | 58,971        | 153,612           |
 +-----------------+--------------+-------------------+---------------+-------------------+
 
-The partition's 27,741 cells include 3,270 registers. Its synthesized area is
-7,430 µm², of which the three macros take 4,128 µm² and the standard cells
-3,302 µm². The top's own logic is about 12,291 cells of data path and 9,816
-cells of estimation.
+The partition's 29,226 cells include 3,320 flip-flops. Its synthesized area is
+8,006 µm², of which the three macros take 4,128 µm² and the standard cells
+3,878 µm². The top's own 21,201 cells include 6,353 flip-flops.
 
-The partition comes out within 7% of the plan. The top's own logic is about
-38% above it, mostly in the registers of the estimation block (``hist_valid``
+The partition comes out 12% above the plan, and the top's own logic 33%
+above it, mostly in the registers of the estimation block (``hist_valid``
 of 256 bits and the filter and CORDIC pipelines) and in the east skid buffer.
-The block, four partitions and the top's own logic, then holds about
-27,741 × 4 + 22,100 = 133,000 cells before scan and buffering. No placed
-count exists yet.
+The block, four partitions and the top's own logic, holds
+29,226 × 4 + 21,201 = 137,105 cells before scan and buffering, and 153,824
+cells routed in the base revision.
 
 3 Streams and beats
 ===================

@@ -73,6 +73,8 @@ narrow_07        tfo_top   f439bb5 (6)  recorded  +49.9 (5)  0         +8.2     
 narrow_08        tfo_top   f439bb5 (6)  release   +49.9 (5)  0         +8.2     0         0    4,311       not read
 scan_balance_01  tfo_top   f439bb5 (6)  recorded  +37.5 (5)  0         +11.2    0         not  4,417       not read
 scan_balance_01  narrowed  f439bb5 (6)  recorded  +42.6 (5)  0         +10.0    0         not  4,449       not read
+reuse_cut_01     tfo_top   61997d1      recorded  +75.8 (5)  0         +5.1     0         0    4,331       not read
+reuse_cut_01     narrowed  61997d1      recorded  +32.1 (5)  0         +7.8     0         0    4,312       not read
 ===============  ========  ===========  ========  =========  ========  =======  ========  ===  ==========  ===========
 
 (1) Netlists synthesized from the working tree between commits cdc68d3 and
@@ -200,3 +202,18 @@ alone with ``--record`` and renewed the power rows of runs/signoff.csv.
 part_wires_01 adds the floorplan check's test of the top's routed wires over
 the partitions, and runs it on release_04's layouts (both pass) and on a
 DEF with one wire on M4 or M5 over a partition (fails). It makes no layout.
+
+reuse_cut_01 (commit 61997d1) lays out both tops again with the sequencer
+that closes a cut user at the carrier end, by one make signoff with
+``--record`` from a clean clone. The partition rebuilt release 1.2's byte
+for byte, so the table has no partition row for it. Every sign-off run
+passed, and the scan-shift items failed only against the old chain table,
+which commit fe4ad8b renews.
+
+release_05 (commit 021c810): one make signoff of all three levels with the
+release bars from a clean clone with an empty build folder
+(runs/release_05.rst): SIGNOFF PASS on tfo_part, tfo_top and tfo_top_narrow,
+44 of 44 own-check and build items passing, lock and record checks passing
+on each level. Its layouts equal reuse_cut_01's byte for byte, so the table
+has no row for it. make handoff wrote all three folders, and each hand-off
+GDS equals the one that its run judged.

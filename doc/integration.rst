@@ -287,9 +287,5 @@ judges:
   from a partition on the narrowed top and the clock network's power); the
   top's hold slack at FF is +5.1 ps (base) and +7.8 ps (narrowed) by the
   partition's model and +8.5 and +8.5 ps flat
-- after a reuse header that cuts a user, that user's UE history is not
-  specified (interface specification, section 3.4); a later table that
-  names the UE can start its history afresh with the entry's restart bit
-  (specification, section 6.3)
 - the power figures come from runs without cell delays, and the DRC deck
   ran on samples of windows, as the sign-off command draws them

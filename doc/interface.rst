@@ -71,9 +71,13 @@ DMRS generator seek                              at most 100 cycles after the la
 East stall                                       while out_ready is low, once the skid can hold no more, and for 3 cycles after
                                                  out_ready rises
 Entry beat of a configuration packet             at most 4 cycles after each
-Kind-1 beat with in_eop outside pass 1           1 cycle after it is accepted
+Kind-1 beat with in_eop outside pass 1           1 cycle
 Change of sequencer state outside a pass         at most 4 cycles
 ===============================================  ================================================================================
+
+The west port takes up to two beats ahead of the sequencer. Each duration
+counts from the cycle in which the sequencer takes the beat, so the
+durations of beats that wait there add up, and an east stall delays them.
 
 With ``out_ready`` high and ``in_valid`` held high, ``in_ready`` stays high
 from the first to the last beat of a pass 2 that holds no kind-1 beat with
@@ -177,8 +181,9 @@ no active state, and the sequencer expects a packet.
 
 A reuse header is not checked against the entries it keeps. It must describe
 a carrier that holds them. If it does not, the records and corrections of the
-users that do not lie wholly inside the carrier are unspecified, and no other
-user, stream or slot is affected.
+users that do not lie wholly inside the carrier are unspecified, and so are
+the histories of their UEs until a restart clears them (specification,
+section 6.3). Nothing else is affected.
 
 4 Sequencer
 ===========
